@@ -1,0 +1,385 @@
+Kirriemuir-MOD interface
+========================
+
+This document gives what is seen at the ports and registers of ``modulator`` and of its partitions, fully enough to verify from.
+Times are in cycles of the clock that the port belongs to.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low, at least 8 ``clk`` cycles
+   * - ``pclk``
+     - in
+     -
+     - APB clock, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - async
+     - APB reset, active low, at least 4 ``pclk`` cycles
+   * - ``s0_axis_tdata[63:0]``, ``s0_axis_tvalid``, ``s0_axis_tlast``
+     - in
+     - ``clk``
+     - frame input 0
+   * - ``s0_axis_tready``
+     - out
+     - ``clk``
+     - frame input 0 ready
+   * - ``s1_axis_*``
+     - as stream 0
+     - ``clk``
+     - frame input 1
+   * - ``dac_data[191:0]``
+     - out
+     - ``clk``
+     - samples, lane n in bits [48n+47:48n]
+   * - ``dac_valid[3:0]``
+     - out
+     - ``clk``
+     - bit n: lane n's samples carry signal
+   * - ``dac_frame[3:0]``
+     - out
+     - ``clk``
+     - bit n: lane n's samples start a frame
+   * - ``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``
+     - in
+     - ``pclk``
+     - APB requester side
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - ``pclk``
+     - APB completer side
+   * - ``scan_en``, ``test_mode``
+     - in
+     -
+     - 0 in mode ``func``, 1 in mode ``shift``
+   * - ``scan_in[41:0]``, ``scan_out[41:0]``
+     - in, out
+     - ``clk``, ``pclk``
+     - scan chains, mode ``shift`` only
+
+Scan chains 0 to 31 are lane n's chains 8n to 8n+7, chains 32 to 37 are the framing partition's, chains 38 to 40 are the top's ``clk`` chains and chain 41 its ``pclk`` chain.
+``test_mode`` is the test enable of every clock gate.
+
+Frame inputs
+~~~~~~~~~~~~
+
+AXI4-Stream without ``tkeep``, ``tstrb``, ``tid``, ``tdest`` or ``tuser``: every bit of every word is data, and ``tlast`` marks the last word of a packet.
+A word is transferred on a rising edge of ``clk`` where ``tvalid`` and ``tready`` are both high.
+``tready`` may be low for any number of cycles: when the ingress buffer is full, while ``rst_n`` is low and until the framing partition is out of reset.
+``tready`` is low from the moment ``rst_n`` falls, because the top gates it with the asynchronous reset, so no word is taken while the logic behind the port is in reset.
+After each reset the words up to and including the first one with ``tlast`` are taken and dropped.
+
+DAC samples
+~~~~~~~~~~~
+
+``dac_data``, ``dac_valid`` and ``dac_frame`` change only on rising edges of ``clk`` and come straight from registers.
+They are 0 while the core is in reset and until the first frame reaches the output.
+Bit layout of lane n's slice: I0 [11:0], Q0 [23:12], I1 [35:24], Q1 [47:36], sample 0 first in time.
+
+APB
+~~~
+
+APB3 completer with wait states.
+``apb_pready`` and ``apb_pslverr`` are registered, and the top gates ``apb_pready`` with ``presetn``, so no access completes while the APB side is in reset.
+An access to a core register crosses to ``clk`` through a four-phase handshake and completes some cycles later; an access to ``ID`` or ``BRIDGE`` completes in the cycle after the access phase begins.
+Only word accesses are defined: ``apb_paddr[1:0]`` is ignored, and there are no byte strobes.
+
+Registers
+---------
+
+Addresses are byte addresses.
+``PSLVERR`` is set, with no effect and read data 0, for an address with no register.
+Registers marked *config* can be written only while ``CTRL.ENABLE`` is 0 and ``STATUS.IDLE`` is 1; at other times a write to them is refused with ``PSLVERR`` and changes nothing.
+Reads are never refused.
+A write to a counter clears it, whatever the data.
+Reserved bits read 0 and ignore writes.
+
+APB side
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4B4D0100
+     - identification
+   * - 0x004
+     - ``BRIDGE``
+     - RO
+     - 0x1
+     - bit 0 ``CORE_RESET``: the core domain is in reset, or not yet seen out of it
+
+Core side, top
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x010
+     - ``CTRL``
+     - RW
+     - 0x0
+     - bit 0 ``ENABLE``, bit 1 ``SWAP`` (config)
+   * - 0x014
+     - ``STATUS``
+     - RO
+     - 0x1
+     - bit 0 ``IDLE``, bit 1 ``GEOMETRY0_OK``, bit 2 ``GEOMETRY1_OK``
+
+A write to ``CTRL`` that changes ``SWAP`` while the block is not disabled and idle is refused whole.
+A write that sets ``ENABLE`` while a stream's geometry is not legal is refused whole.
+A write that clears ``ENABLE`` is always taken.
+
+Core side, framing (stream s at 0x100 + 0x40 * s)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``SYMBOL_BITS``
+     - RW config
+     - 2
+     - [2:0] bits a data symbol, 1 to 5
+   * - 0x04
+     - ``HEADER_WORDS``
+     - RW config
+     - 8
+     - [7:0]
+   * - 0x08
+     - ``PAYLOAD_WORDS``
+     - RW config
+     - 64
+     - [7:0]
+   * - 0x0C
+     - ``PILOT_PERIOD``
+     - RW config
+     - 0
+     - [7:0] payload words between pilot blocks, 0 for none
+   * - 0x10
+     - ``PILOT_WORDS``
+     - RW config
+     - 1
+     - [7:0] words a pilot block
+   * - 0x14
+     - ``HEADER_PATTERN``
+     - RW config
+     - 0x1ACFFC1D
+     - [31:0], bit i for header slot i mod 32
+   * - 0x18
+     - ``FILL_TIMEOUT``
+     - RW config
+     - 4096
+     - [15:0] cycles
+   * - 0x20
+     - ``FRAMES``
+     - counter
+     - 0
+     - [15:0] frames sent, fill frames included, wrapping
+   * - 0x24
+     - ``FILLS``
+     - counter
+     - 0
+     - [15:0] fill frames sent, wrapping
+   * - 0x28
+     - ``PADDED``
+     - counter
+     - 0
+     - [15:0] frames padded because ``tlast`` came early, wrapping
+   * - 0x2C
+     - ``TRUNCATED``
+     - counter
+     - 0
+     - [15:0] frames whose packet had words to spare, wrapping
+
+Core side, lane n at 0x400 + 0x100 * n
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00 + 4k, k = 0 to 31
+     - ``TABLE[k]``
+     - RW config
+     - 0
+     - [11:0] I, [27:16] Q, two's complement
+   * - 0x80
+     - ``TAP0``
+     - RW config
+     - 0
+     - [11:0] two's complement, 10 fractional bits
+   * - 0x84
+     - ``TAP1``
+     - RW config
+     - 1024
+     - as ``TAP0``
+   * - 0x88
+     - ``TAP2``
+     - RW config
+     - 0
+     - as ``TAP0``
+   * - 0x90
+     - ``UNDERRUNS``
+     - counter
+     - 0
+     - [15:0] symbol periods lost inside a frame, saturating
+   * - 0x94
+     - ``LEVEL``
+     - RO
+     - 0
+     - [8:0] words in the FIFO
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - APB access to a core register while ``rst_n`` is low, ``presetn`` high
+     - waits with ``apb_pready`` low; carried out after the core reset ends, on reset values
+   * - ``rst_n`` falls while a core access is in flight
+     - the access is carried out after the core reset ends; a write whose register was reset is written again, so the register holds the written value
+   * - ``presetn`` falls while a core access is in flight
+     - the APB side returns to idle; the core side may still complete the access; no new request is sent until its acknowledge has dropped
+   * - APB access to ``ID`` or ``BRIDGE`` during a core reset
+     - completes normally
+   * - config write while enabled or not idle
+     - refused with ``PSLVERR``, no change
+   * - ``CTRL.ENABLE`` cleared while frames run
+     - each stream stops at its next pair boundary; writes are accepted once ``STATUS.IDLE`` is 1
+   * - counter write in the cycle in which the counter would count
+     - the counter reads 0 afterwards; that event is not counted
+   * - FIFO write and read on one word
+     - cannot happen: a word is read at least one cycle after it is written, because a word is read only when the FIFO count, which counts it one cycle after its write, includes it
+   * - both markers of a carrier in one cycle
+     - released in the next cycle, with no hold
+   * - one marker of a carrier held while the other lane's marker comes in the same cycle as the release of the other carrier
+     - the carriers' channels are independent
+   * - ``tlast`` on the word that completes the payload
+     - exact packet, no count
+   * - packet shorter than the payload
+     - padded with zero bits, ``PADDED`` counts it
+   * - packet longer than the payload
+     - excess words dropped up to ``tlast``, ``TRUNCATED`` counts it
+   * - source pause while a payload is incomplete
+     - the frame is not started until the payload or ``tlast`` is buffered
+   * - stream sent an X frame and nothing follows for ``FILL_TIMEOUT`` cycles
+     - a fill frame is sent to Y
+
+Partition ports
+---------------
+
+Every partition port is registered inside the partition.
+
+``lane``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - clock, synchronized core reset (retimed once inside)
+   * - ``in_valid``, ``in_data[63:0]``
+     - in
+     - lane word from the framing partition
+   * - ``in_ready``
+     - out
+     - registered almost-full flag, low at 248 words or more
+   * - ``out_data[47:0]``, ``out_valid``, ``out_frame``
+     - out
+     - samples, as ``dac_*``
+   * - ``align_marker``
+     - out
+     - one-cycle pulse: a frame-start word entered the look-ahead register
+   * - ``align_release``
+     - in
+     - one-cycle pulse: start the held frame
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[6:0]``, ``cfg_wdata[31:0]``
+     - in
+     - configuration access; ``cfg_addr`` is the word offset (byte offset / 4)
+   * - ``cfg_rdata[31:0]``
+     - out
+     - read data, valid from the second cycle after ``cfg_valid`` and held until the next read
+   * - ``status_idle``
+     - out
+     - FIFO empty and ``out_valid`` low
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, in, out
+     - scan
+
+``framing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - clock, synchronized core reset (retimed once inside)
+   * - ``s0_axis_*``, ``s1_axis_*``
+     - as the top's
+     - stream inputs (``tready`` ungated)
+   * - ``xbar0_valid`` to ``xbar3_valid``, ``xbar0_data[63:0]`` to ``xbar3_data[63:0]``
+     - out
+     - lane words for lanes 0 to 3
+   * - ``xbar0_ready`` to ``xbar3_ready``
+     - in
+     - each lane's ``in_ready``
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[6:0]``, ``cfg_wdata[31:0]``, ``cfg_rdata[31:0]``
+     - in, out
+     - as the lane's; stream s at word offsets 16s to 16s + 15
+   * - ``cfg_enable``, ``cfg_swap``
+     - in
+     - ``CTRL.ENABLE`` and ``CTRL.SWAP``
+   * - ``status_idle``
+     - out
+     - both streams stopped at a pair boundary and not building
+   * - ``status_geometry_ok[1:0]``
+     - out
+     - bit s: stream s's geometry is legal
+   * - ``scan_en``, ``test_mode``, ``scan_in[5:0]``, ``scan_out[5:0]``
+     - in, in, in, out
+     - scan

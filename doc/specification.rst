@@ -1,0 +1,282 @@
+Kirriemuir-MOD specification
+============================
+
+Kirriemuir-MOD is the dual-polarization downlink modulator of a high-rate Earth-observation transmitter.
+It takes two 64-bit AXI4-Stream frame streams from the mass-memory controller, builds physical-layer frames from them, and shapes four sample streams at one symbol per cycle: two carriers, each on polarizations X and Y.
+We close it in ASAP7 at 1.08 GHz (0.9259 ns) and take it to 1.125 GHz (0.8889 ns) by timing ECO, so every lane runs at 1.08 GBd in the base revision and 1.125 GBd in the ECO revision.
+
+The ports and registers, with the outcome wherever requests meet, are in the interface document (Kirriemuir-MOD interface).
+This document gives the function, the numbers that verification needs, and the physical plan.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Macros
+     - Planned cells
+   * - lane partition
+     - ``lane``
+     - 4 (``u_lane0`` to ``u_lane3``)
+     - 2
+     - 26,000
+   * - framing partition
+     - ``framing``
+     - 1 (``u_framing``)
+     - 4
+     - 19,000
+   * - top
+     - ``modulator``
+     - 1
+     - none of its own
+     - 9,000
+
+Lane 0 is carrier 0 X, lane 1 carrier 0 Y, lane 2 carrier 1 X and lane 3 carrier 1 Y.
+The four lanes are one hardened block, placed four times without mirroring, and the top instantiates every partition with no parameter override.
+The planned cell counts are estimates; the measured ones are in the synthesis record under runs/.
+
+Every memory is a 128 x 64 register file with one read and one write port (``fakeregfile_128x64``), used through the wrapper ``sram_128x64``.
+Its Liberty view is typical only, so its timing is derated by 10% at every corner and every figure that depends on it is an estimate.
+The design never reads a word in the cycle in which it is written, so the macro's read-during-write behaviour is never used.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode func
+     - Mode shift
+     - Domain
+   * - ``clk``
+     - 0.9259 ns (ECO revision 0.8889 ns)
+     - 10 ns
+     - all of ``lane`` and ``framing``, the core side of the top
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - the APB side of the bridge, in the top only
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain.
+Both are asserted asynchronously and released through two-flop synchronizers in the top.
+The partitions receive the synchronized core reset on their ``rst_n`` pin and retime it once.
+All other flip-flops use a synchronous reset or none, because the ASAP7 scan flip-flop has no asynchronous reset.
+
+Minimum reset lengths:
+
+* ``rst_n`` must stay low for at least 8 ``clk`` cycles.
+  The synchronizer asserts at once, the partition retiming flop follows at the next edge, and the synchronous resets and the port gates need two more edges, so 8 cycles leave a margin of 4.
+* ``presetn`` must stay low for at least 4 ``pclk`` cycles.
+  The synchronizer and the bridge's synchronous reset need 2 edges.
+
+A reset of one domain alone:
+
+* ``rst_n`` alone returns the framing partition, the lanes, the alignment controller, the configuration and status registers and the DAC registers to their reset state.
+  ``s0_axis_tready`` and ``s1_axis_tready`` go low in the cycle in which ``rst_n`` falls and stay low until the framing partition is out of reset.
+  An APB access to a core register that is pending or arrives during the core reset waits with ``apb_pready`` low and is carried out after the reset ends, on the reset values.
+  The APB-side registers (``ID`` and ``BRIDGE``) answer as usual.
+* ``presetn`` alone returns the APB side of the bridge to idle with ``apb_pready`` low.
+  An access whose request had already reached the core side may still take effect there.
+  After the reset the bridge sends no new request until the core side has dropped its acknowledge of the old one, so no access is repeated or invented.
+
+After ``rst_n`` each stream drops its input up to and including the first word with ``tlast``, so that the fragment of a packet cut by the reset is never sent as a frame.
+
+Modes
+-----
+
+In mode ``func`` both clocks run as above, and ``scan_en`` and ``test_mode`` are 0.
+In mode ``shift`` ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
+Capture is not a separate timing mode.
+
+Frame format
+------------
+
+A frame is built from one packet of a stream (the words up to and including ``tlast``) and is a whole number of 64-bit lane words.
+Its geometry is programmed per stream in lane words:
+
+* ``HEADER_WORDS`` (H) header words,
+* ``PAYLOAD_WORDS`` (W) payload words,
+* a pilot block of ``PILOT_WORDS`` (L) words after every ``PILOT_PERIOD`` (P) payload words, but never after the last payload word. ``PILOT_PERIOD`` of 0 means no pilots.
+
+The frame length is T = H + W + L * floor((W - 1) / P) words (the last term is 0 when P is 0).
+A geometry is legal when ``SYMBOL_BITS`` is 1 to 5, H and W are at least 1, L is at least 1 where P is not 0, and T is at most 224.
+The longest frame is therefore 224 words or 1,792 symbols.
+Geometry is checked when framing is enabled, not at each register write, so that a legal set can be written in any order.
+
+A lane word holds eight 8-bit slots, slot j in bits [8j+7:8j], and slot 0 is sent first.
+A slot is ``{frame_start, header, pilot, index[4:0]}``:
+
+* ``frame_start`` is 1 in slot 0 of the first header word and nowhere else.
+* Header slots have ``header`` set and ``index`` = {4'b0, B}, where B is bit (i mod 32) of the stream's ``HEADER_PATTERN`` for header slot i of the frame (i counts from 0).
+  A fill frame (below) uses the complement of that bit.
+* Pilot slots have ``pilot`` set and ``index`` 0.
+* Data slots have neither flag, and their ``index`` is the next ``SYMBOL_BITS`` bits of the payload.
+
+The payload is the packet read as one bit stream, least significant bit of the first word first.
+Data symbol k takes bits [k*b +: b] of that stream, b being ``SYMBOL_BITS``, so the first bit becomes bit 0 of the index.
+A frame's payload takes exactly 8 * W * b bits:
+
+* If the packet has fewer bits, the payload is padded with zero bits and ``PADDED`` counts the frame.
+* If the packet has more words than the payload needs (more than ceil(8 * W * b / 64)), the excess words are dropped up to and including ``tlast`` and ``TRUNCATED`` counts the frame.
+  Unused bits in the last word that the payload needs are dropped without a count.
+
+A stream starts to build a frame only when the packet's whole payload is in its ingress buffer: either ceil(8 * W * b / 64) words of the packet, or the packet's ``tlast``.
+The builder then writes one lane word per cycle while the lane accepts it, so no source pause can open a gap inside a frame.
+The longest payload, 224 x 8 x 5 bits, is 140 words of the 256-word ingress buffer.
+
+Carriers, X and Y
+-----------------
+
+Stream s feeds carrier s, or carrier 1 - s when ``CTRL.SWAP`` is set.
+A carrier's frames alternate between its X and Y lanes, starting with X after reset and after every stop.
+X and Y frames of a carrier come in pairs of equal length.
+
+When a stream has sent an X frame and cannot start its next frame for ``FILL_TIMEOUT`` cycles, it sends a fill frame to Y instead.
+A fill frame has the stream's geometry, the complemented header pattern, pilots as programmed, and index 0 in every data slot, and ``FILLS`` counts it.
+This sends the last frame of an odd count, which the alignment of the carrier would otherwise hold back.
+
+Enable and configuration
+------------------------
+
+``CTRL.ENABLE`` starts and stops frame building.
+While it is low the streams still accept words into their ingress buffers, and no frame is started.
+When it falls each stream stops at its next pair boundary: it finishes the frame it is building, and if that was an X frame it sends the Y frame, from the next packet if its payload is already buffered, or else as a fill frame at once.
+``STATUS.IDLE`` is 1 when both streams are stopped at a pair boundary, every lane FIFO is empty and every lane's output has gone quiet (``dac_valid`` low).
+
+Geometry, symbol width, header pattern, fill timeout, ``CTRL.SWAP``, the constellation tables and the pre-emphasis taps can be written only while ``CTRL.ENABLE`` is 0 and ``STATUS.IDLE`` is 1.
+A write at any other time is refused with ``PSLVERR`` and changes nothing, so queued symbols are never mapped or filtered with new settings, and both frames of a pair always have the same geometry.
+Setting ``CTRL.ENABLE`` with a stream geometry that is not legal is refused the same way, and ``STATUS`` shows which stream's geometry is not legal.
+
+Lane
+----
+
+Each lane takes one symbol and gives two samples per cycle.
+
+Skew FIFO
+~~~~~~~~~
+
+The lane FIFO holds 256 words in two ``sram_128x64`` (word address bit 7 selects the macro), written one word per transfer.
+``in_ready`` is a registered almost-full flag: it is low while the FIFO holds 248 words or more, which leaves 8 words of room for the words in flight between the framing partition and the lane.
+The framing partition may send a word in any cycle in which its registered copy of ``in_ready`` is high.
+256 words hold one frame of at most 224 words and a reserve of 32 for words in flight and for the hold at a frame start.
+
+The read side keeps a symbol pointer (word address and slot).
+A word is fetched from the macros ahead of its first slot into a look-ahead register, and the read address is updated in one cycle (increment, hold, or select at reset) from a register that drives the macros' read address.
+
+Alignment
+~~~~~~~~~
+
+A lane never starts a frame on its own.
+When a word whose slot 0 has ``frame_start`` enters the look-ahead register, the lane pulses ``align_marker`` for one cycle and stops at that word's first slot until it is released.
+The top's alignment controller has one channel for each carrier.
+It releases both lanes of a carrier in the same cycle, once it holds both of their markers, and clears that channel.
+The first symbol of the frame enters the mapper exactly ``RELEASE_DELAY`` = 5 cycles after the cycle in which the lane's release input flop is set.
+Both lanes of a carrier therefore start the frame on the same sample.
+
+In steady state both markers come in the same cycle, while the lanes still send the last word of the previous frame, and no symbol period is lost.
+A lane whose marker comes early (at start-up, or after its partner ran empty) holds: its pointer stands still and it sends no symbol, so no symbol is ever sent twice or dropped, and a hold needs no FIFO room beyond the reserve.
+
+The loop from the edge that sets the marker to the edge at which the first symbol of the frame enters the mapper:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 0
+     - lane ``align_marker`` output flop
+   * - 1
+     - top marker input flop
+   * - 2
+     - top compare and release flop, which drives ``align_release``
+   * - 3
+     - lane release input flop
+   * - 4 to 7
+     - lane read pointer and slot counter advance (one-cycle update)
+   * - 8
+     - mapper input register holds the first symbol of the frame
+
+The loop takes 8 cycles, within the fixed limit of 8.
+The marker is sent when the frame-start word enters the look-ahead register, which happens eight symbols before the word would be due in a lane that is sending, so a carrier whose markers come together loses no symbol period.
+If a top pipeline stage is ever added, both lanes of a carrier get the same number of flops, and ``RELEASE_DELAY`` shrinks by one.
+
+If a lane's FIFO runs empty inside a frame, it sends no symbol in that cycle and ``UNDERRUNS`` counts the cycle.
+The design's flow control keeps this from happening.
+
+Mapper
+~~~~~~
+
+The mapper turns each slot into 12-bit two's-complement I and Q:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - I, Q
+   * - data
+     - ``TABLE[index]``
+   * - header, index bit 0 = 0
+     - +1448, +1448
+   * - header, index bit 0 = 1
+     - -1448, -1448
+   * - pilot
+     - +1448, +1448
+   * - no symbol (hold, gap, underrun, reset)
+     - 0, 0
+
+1448 is 2048 / sqrt(2), rounded.
+
+Shaper
+~~~~~~
+
+The shaper is a polyphase square-root raised-cosine filter with roll-off 0.25 at two samples per symbol.
+It spans ``SPAN`` symbols with 2 * ``SPAN`` + 1 fixed coefficients C[0] to C[2 * SPAN]; ``SPAN`` is the lane's sizing parameter (6 to 10).
+C[k] = round(1024 * h((k - SPAN) / 2) / h(0)), h being the filter's impulse response in symbol periods, so the centre coefficient is 1024.
+The coefficients are generated into ``shaper_coefficients_pkg`` by ``scripts/srrc_coefficients.py``; for SPAN = 8 they are
+
+    20, -18, -36, 63, 51, -163, -62, 596, 1024, 596, -62, -163, 51, 63, -36, -18, 20.
+
+With x[n] the mapper output of cycle n (I and Q alike), the two samples of cycle n are
+
+    s0[n] = sum over j = 0 .. SPAN of C[2j] * x[n - j]
+
+    s1[n] = sum over j = 0 .. SPAN - 1 of C[2j + 1] * x[n - j]
+
+Each sum is exact, then rounded (add 512, shift right arithmetically by 10) and saturated to -2048 .. 2047.
+s0[n] is sent first.
+The filter advances in every cycle, with x[n] = 0 in cycles without a symbol, so the tail of a frame leaves the filter on time.
+
+Pre-emphasis
+~~~~~~~~~~~~
+
+The pre-emphasis filter runs on the sample stream s[2n] = s0[n], s[2n + 1] = s1[n], for I and Q alike:
+
+    y[m] = TAP0 * s[m] + TAP1 * s[m - 1] + TAP2 * s[m - 2]
+
+The taps are 12-bit two's complement with 10 fractional bits (1024 is 1.0).
+The sum is exact, then rounded (add 512, shift right arithmetically by 10) and saturated to -2048 .. 2047.
+After reset the taps are 0, 1024 and 0, which delays the stream by one sample.
+Each of the 12 multipliers has two pipeline stages.
+
+Output
+~~~~~~
+
+Output cycle n of a lane carries y[2n] and y[2n + 1] on ``out_data`` and, one register later in the top, on the lane's slice of ``dac_data``:
+I of y[2n] in bits [11:0], Q of y[2n] in [23:12], I of y[2n + 1] in [35:24] and Q of y[2n + 1] in [47:36].
+
+* ``out_frame`` (``dac_frame``) is 1 in output cycle n when x[n] is the first symbol of a frame.
+* ``out_valid`` (``dac_valid``) is 1 in output cycle n when any of x[n] to x[n - SPAN - 1] is a symbol, so it stays high until the tail of the last symbol has left both filters.
+
+The lane's latency from the mapper to ``out_data`` is fixed, so the model aligns itself by ``dac_frame``.
+
+Verification numbers
+--------------------
+
+* Throughput: in the sustained workload every lane sends one symbol per cycle from its carrier's first aligned frame start.
+* Within a carrier, ``dac_frame`` is high in lane 2c and lane 2c + 1 in the same cycles.
+* Between two ``dac_frame`` pulses of a lane lie at least 8 * T cycles, T being the frame's length in words, and the symbols of the frame are contiguous.

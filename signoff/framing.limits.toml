@@ -1,0 +1,27 @@
+# Framing partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 38000                      # twice the planned 19,000
+
+[limits]
+ir_drop_pct = 0.75                 # the partition's share of 2.5% per rail
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[timing]
+
+# Core clock, 1.08 GHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.9259
+uncertainty_ns = [0.008, 0.0278]
+
+# Scan shift, 100 MHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
