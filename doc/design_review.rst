@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan.
+They worked concrete cases through it and reported faults that they could show.
+A second reading of the plan added cases 14 to 18, and our own reading while writing the specification added 19 to 21.
+Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it.
+Bench runs are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A frame that ends inside a lane word sends filler slots on air (8PSK, 64-symbol header, 10-word payload: the 35th word carries 3 spare slots, so every frame is 3 symbols late).
+     - serious
+     - Geometry is programmed in whole lane words, so every frame starts in slot 0. The payload takes exactly its programmed bits, padded if ``tlast`` is early and cut if late, both counted.
+     - bench ``frames``
+   * - 2
+     - A frame longer than a lane FIFO can never be aligned (3,000 symbols leave a carrier 984 samples apart at every frame).
+     - serious
+     - Frames are at most 224 words; a longer geometry is refused when framing is enabled; the FIFO keeps a 32-word reserve.
+     - bench ``longest``
+   * - 3
+     - A rewinding slip sends symbols twice (128 symbols of frame 0 re-sent at start-up) and has no room near almost-full.
+     - serious
+     - Each lane holds at every frame start until the carrier's release; the pointer never rewinds.
+     - bench ``alignment``
+   * - 4
+     - A slip near full overwrites unread words (a rewind of 120 symbols at 240 words with 4 words in flight), and an 11-bit pointer cannot tell a rewind from a skip.
+     - serious
+     - Holds only, which need no FIFO room; almost-full at 248 words leaves 8 words for words in flight.
+     - bench ``alignment`` (hold at the almost-full threshold)
+   * - 5
+     - The frame inputs accept words for two edges after ``rst_n`` falls, because ``tready`` is a registered partition output.
+     - serious
+     - The top gates ``tready`` and ``apb_pready`` with their domain's reset, which asserts asynchronously, and keeps the port closed until the logic behind it is out of reset.
+     - bench ``core_reset``, ``apb_reset``
+   * - 6
+     - A core reset alone mid-frame sends the fragment as a short frame on X while Y gets a whole one.
+     - serious
+     - After ``rst_n`` each stream drops input up to and including the first ``tlast``; the alignment controller is cleared.
+     - bench ``core_reset``
+   * - 7
+     - The 100 ps clock window is spent before partitions are matched (50 ps macro lead, 25 ps spread, 20 ps trunk), and the lead shrinks at FF so it does not cover the macro's 50 ps hold.
+     - serious
+     - Window split 40 ps inside a partition, 20 ps trunk, 20 ps macro lead, 20 ps top sinks; trunk balanced to each partition's measured mean register latency; macro hold met with delay cells.
+     - project clock script over the routed hierarchy (not yet run)
+   * - 8
+     - A base revision recovered against 0.9259 ns with 28% SLVT leaves the 1.125 GHz ECO no room inside the 4% instance cap.
+     - serious
+     - Logic depth and repair are judged against 0.8889 ns; the base keeps each level at or below 24% SLVT; a trial ECO round runs on the first routed base.
+     - trial ECO record (not yet run); placement reports at both periods
+   * - 9
+     - A pipeline stage on one marker wire leaves a carrier one symbol apart for good.
+     - minor
+     - Both lanes of a carrier get the same number of flops on the marker and release paths, and ``RELEASE_DELAY`` follows the loop.
+     - bench ``alignment`` and ``workload`` (``dac_frame`` coincidence)
+   * - 10
+     - Building frames before the gearbox needs a second bit shifter (at 3 bits a symbol a pilot falls at bit 32).
+     - minor
+     - The gearbox runs first; header and pilots are inserted at slot level.
+     - bench ``frames`` (pilots at 3 and 5 bits)
+   * - 11
+     - The partition port budgets add up to the whole period, leaving clock OCV and skew between partitions unbudgeted.
+     - minor
+     - A partition port path gets 25% of the period inside the partition; the top gets the rest less uncertainty, 40 ps of clock OCV and 20 ps of skew.
+     - partition constraints; flat timing script (not yet run)
+   * - 12
+     - The framing floorplan came to 50.3%, not 52%.
+     - minor
+     - The framing outline is derived from its measured synthesized area at 52%.
+     - CI floorplan check
+   * - 13
+     - The plan's port-register window was looser than sign-off's (5% of the period or 30 ps).
+     - minor
+     - Port registers within 30 ps of their level's mean arrival at every corner.
+     - sign-off ``clocks`` at every level (not yet run)
+   * - 14
+     - A carrier that gets an odd number of frames never sends the last one: X holds it waiting for a Y marker that never comes.
+     - serious
+     - After an X frame, a stream with nothing to send for ``FILL_TIMEOUT`` cycles sends a fill frame (complemented header pattern, zero data) to Y.
+     - bench ``alignment`` (odd frame count)
+   * - 15
+     - A source pause puts a gap inside a transmitted frame (ten words of payload, then ``tvalid`` low for 3,000 cycles).
+     - serious
+     - A frame is started only when its whole payload or its ``tlast`` is in the ingress buffer; the longest payload needs 140 of the 256 words.
+     - bench ``pause``
+   * - 16
+     - New settings corrupt queued frames (a table write reaches 1,600 queued symbols), and a legal geometry change is refused when written in the wrong order.
+     - serious
+     - Configuration is written only while disabled and idle, and any other write is refused; geometry is checked when framing is enabled, not at each write.
+     - bench ``config``, ``alignment`` (reconfiguration)
+   * - 17
+     - Shaper and DAC behaviour in cycles without a symbol is undefined, so a frozen filter sends the last four symbols' peaks 100 cycles late.
+     - serious
+     - The mapper gives zero in every cycle without a symbol, both filters always advance, and ``dac_valid`` stays high until the tail has left.
+     - bench ``alignment``, ``frames`` (tails checked against the model)
+   * - 18
+     - A reset of one domain alone can hang APB, lose a write or repeat an access with a toggle handshake.
+     - serious
+     - Four-phase handshake; ``apb_pready`` stays low during a core reset and the pending access is carried out afterwards; after ``presetn`` no request is sent until the acknowledge is low; minimum reset lengths stated.
+     - bench ``core_reset``, ``apb_reset``, ``min_resets``
+   * - 19
+     - With a release offset longer than 8 minus the marker-to-release latency, every frame start costs symbol periods, and the lane no longer sustains one symbol a cycle.
+     - serious
+     - ``RELEASE_DELAY`` is 5, so a carrier whose markers come together starts the next frame in the cycle after the last symbol of the previous one.
+     - bench ``workload`` (``symbols_per_cycle`` of 1.0)
+   * - 20
+     - A port gate released together with the synchronized reset would accept a word into a partition whose retimed reset is still asserted.
+     - serious
+     - The port gate releases only after the partition's retimed reset has released.
+     - bench ``core_reset``, ``min_resets``
+   * - 21
+     - The plan's loop table ends at a corrected SRAM read, which a hold-only scheme never makes.
+     - minor
+     - The loop is counted to the mapper input register, 8 edges, and the read-address update stays one cycle.
+     - bench ``alignment``
