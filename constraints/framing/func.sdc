@@ -1,0 +1,62 @@
+source /opt/signoff/sdc.tcl
+
+# CORE CLOCK
+if {![info exists ::core_period]} {
+    set ::core_period 925.9
+}
+create_clock -name clk -period $::core_period [get_ports clk]
+set_clock_uncertainty -setup 27.8 [get_clocks clk]
+set_clock_uncertainty -hold 8.0 [get_clocks clk]
+
+# TEST CONTROLS
+# Functional mode: the scan muxes select D and the clock gates follow their enables.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The register file has a typical view only, so its delays get 10% at every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# PORT BUDGETS
+# Every port is registered inside; the partition keeps a quarter of the period and the top the rest.
+set outside [at_mean_arrival clk]
+set port_delay [expr {0.75 * $::core_period}]
+
+# streams from the top's frame inputs
+set stream_inputs [get_ports {s0_axis_tdata[*] s0_axis_tvalid s0_axis_tlast s1_axis_tdata[*] s1_axis_tvalid s1_axis_tlast}]
+set_input_delay {*}$outside -max $port_delay $stream_inputs
+set_input_delay {*}$outside -min 0.0 $stream_inputs
+set_output_delay {*}$outside -max $port_delay [get_ports {s0_axis_tready s1_axis_tready}]
+set_output_delay {*}$outside -min 0.0 [get_ports {s0_axis_tready s1_axis_tready}]
+
+# lane words to the four lanes
+set_output_delay {*}$outside -max $port_delay [get_ports {xbar*_valid xbar*_data[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {xbar*_valid xbar*_data[*]}]
+set_input_delay {*}$outside -max $port_delay [get_ports {xbar*_ready}]
+set_input_delay {*}$outside -min 0.0 [get_ports {xbar*_ready}]
+
+# configuration and status
+set config_inputs [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] cfg_enable cfg_swap}]
+set_input_delay {*}$outside -max $port_delay $config_inputs
+set_input_delay {*}$outside -min 0.0 $config_inputs
+set_output_delay {*}$outside -max $port_delay [get_ports {cfg_rdata[*] status_idle status_geometry_ok[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {cfg_rdata[*] status_idle status_geometry_ok[*]}]
+
+# synchronized core reset, retimed once inside
+set_input_delay {*}$outside -max $port_delay [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
+# scan chains, idle in this mode
+set_input_delay {*}$outside -max $port_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $port_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

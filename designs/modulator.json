@@ -1,0 +1,85 @@
+{
+  "top": "modulator",
+  "files": [
+    "rtl/shaper_coefficients_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/lane_saturate.sv",
+    "rtl/lane_multiplier.sv",
+    "rtl/lane_shaper_phase.sv",
+    "rtl/lane_shaper.sv",
+    "rtl/lane_preemphasis.sv",
+    "rtl/lane_mapper.sv",
+    "rtl/lane_datapath.sv",
+    "rtl/lane_config.sv",
+    "rtl/lane_symbol_reader.sv",
+    "rtl/lane_skew_fifo.sv",
+    "rtl/lane.sv",
+    "rtl/framing_config.sv",
+    "rtl/framing_geometry.sv",
+    "rtl/framing_ingress.sv",
+    "rtl/framing_buffer.sv",
+    "rtl/framing_reader.sv",
+    "rtl/framing_gearbox.sv",
+    "rtl/framing_builder.sv",
+    "rtl/framing_stream.sv",
+    "rtl/framing_crossbar.sv",
+    "rtl/framing.sv",
+    "rtl/apb_bridge.sv",
+    "rtl/bridge_core.sv",
+    "rtl/register_file.sv",
+    "rtl/alignment_controller.sv",
+    "rtl/dac_registers.sv",
+    "rtl/modulator.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9259,
+      "target_ns": 0.9259
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "fakeregfile_128x64",
+    "lane",
+    "framing"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/modulator/setup.tcl",
+    "sdc": [
+      "constraints/modulator/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

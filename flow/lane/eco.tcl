@@ -1,0 +1,4 @@
+# TIMING ECO
+# Used on the routed database, not yet run. It will hold the 0.8889 ns round: constraints read
+# with core_period at 888.9, sizing, threshold-voltage swaps and buffering only, within 4% of the
+# partition's instances, and the list of changed instances for the ECO record.
