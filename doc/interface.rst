@@ -79,7 +79,7 @@ Frame inputs
 
 AXI4-Stream without ``tkeep``, ``tstrb``, ``tid``, ``tdest`` or ``tuser``: every bit of every word is data, and ``tlast`` marks the last word of a packet.
 A word is transferred on a rising edge of ``clk`` where ``tvalid`` and ``tready`` are both high.
-``tready`` may be low for any number of cycles: when the ingress buffer is full, while ``rst_n`` is low and until the framing partition is out of reset.
+``tready`` may be low for any number of cycles: when the ingress buffer is full, when it already holds the ends of 16 packets, while ``rst_n`` is low and until the framing partition is out of reset.
 ``tready`` is low from the moment ``rst_n`` falls, because the top gates it with the asynchronous reset, so no word is taken while the logic behind the port is in reset.
 After each reset the words up to and including the first one with ``tlast`` are taken and dropped.
 
@@ -95,7 +95,8 @@ APB
 
 APB3 completer with wait states.
 ``apb_pready`` and ``apb_pslverr`` are registered, and the top gates ``apb_pready`` with ``presetn``, so no access completes while the APB side is in reset.
-An access to a core register crosses to ``clk`` through a four-phase handshake and completes some cycles later; an access to ``ID`` or ``BRIDGE`` completes in the cycle after the access phase begins.
+An access to a core register crosses to ``clk`` through a four-phase handshake and completes with 4 or 5 wait states at the nominal clocks; an access to ``ID`` or ``BRIDGE`` completes with one wait state.
+A requester that keeps a transfer up across ``presetn`` has it carried out again after the reset.
 Only word accesses are defined: ``apb_paddr[1:0]`` is ignored, and there are no byte strobes.
 
 Registers
@@ -128,7 +129,7 @@ APB side
      - ``BRIDGE``
      - RO
      - 0x1
-     - bit 0 ``CORE_RESET``: the core domain is in reset, or not yet seen out of it
+     - bit 0 ``CORE_RESET``: 1 from the moment ``rst_n`` falls until the core side has been seen running again
 
 Core side, top
 ~~~~~~~~~~~~~~
@@ -149,12 +150,17 @@ Core side, top
    * - 0x014
      - ``STATUS``
      - RO
-     - 0x1
+     - 0x7
      - bit 0 ``IDLE``, bit 1 ``GEOMETRY0_OK``, bit 2 ``GEOMETRY1_OK``
+
+``STATUS`` reads 0x7 after reset, since the reset geometries are legal.
+``IDLE`` is 1 once both partitions have reported idle for 8 cycles in a row, which covers the last word on its way from the framing partition to a lane.
+``GEOMETRY0_OK`` and ``GEOMETRY1_OK`` follow a geometry write within 12 cycles.
 
 A write to ``CTRL`` that changes ``SWAP`` while the block is not disabled and idle is refused whole.
 A write that sets ``ENABLE`` while a stream's geometry is not legal is refused whole.
-A write that clears ``ENABLE`` is always taken.
+A write that clears ``ENABLE`` and leaves ``SWAP`` as it is is always taken.
+Writes to ``ID``, ``BRIDGE``, ``STATUS`` and ``LEVEL`` are refused with ``PSLVERR``.
 
 Core side, framing (stream s at 0x100 + 0x40 * s)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,12 +264,12 @@ Core side, lane n at 0x400 + 0x100 * n
      - ``UNDERRUNS``
      - counter
      - 0
-     - [15:0] symbol periods lost inside a frame, saturating
+     - [15:0] symbol periods lost inside a frame, saturating; cycles without a word count only when the next word continues the frame
    * - 0x94
      - ``LEVEL``
      - RO
      - 0
-     - [8:0] words in the FIFO
+     - [8:0] words in the macros not yet read (up to three more sit in the read registers)
 
 Where requests meet
 -------------------
@@ -278,7 +284,7 @@ Where requests meet
    * - ``rst_n`` falls while a core access is in flight
      - the access is carried out after the core reset ends; a write whose register was reset is written again, so the register holds the written value
    * - ``presetn`` falls while a core access is in flight
-     - the APB side returns to idle; the core side may still complete the access; no new request is sent until its acknowledge has dropped
+     - the APB side returns to idle without ``apb_pready``; a request already raised stays up until the core side acknowledges it, so the access takes effect exactly once; no new request is sent until that acknowledge has dropped
    * - APB access to ``ID`` or ``BRIDGE`` during a core reset
      - completes normally
    * - config write while enabled or not idle
@@ -302,7 +308,9 @@ Where requests meet
    * - source pause while a payload is incomplete
      - the frame is not started until the payload or ``tlast`` is buffered
    * - stream sent an X frame and nothing follows for ``FILL_TIMEOUT`` cycles
-     - a fill frame is sent to Y
+     - a fill frame is sent to Y; the count starts when the X frame's last word leaves the builder, 0 means at once, and a packet whose payload is buffered by the cycle of the timeout wins over the fill
+   * - a counted event and a clear of that counter in one cycle
+     - the counter reads 0; counters count when the frame's last word leaves the builder
 
 Partition ports
 ---------------
