@@ -52,7 +52,7 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
-synthesize
+synthesize -stages $out/stages
 report_results
 write_netlist $out/synth.v
 report_cell_usage > $out/synth_cells.rpt

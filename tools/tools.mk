@@ -45,3 +45,42 @@ $(BUILD)/%/place_timing_888.9.rpt: $(BUILD)/%/place.odb flow/steps/report.tcl
 
 # The layout program draws no picture, so pictures are drawn from the DEF by OpenROAD.
 OPENROAD ?= openroad
+
+# Checks of the placed database, the same that the stages make.
+$(BUILD)/%/place_checks.log: $(BUILD)/%/place.odb flow/steps/check.tcl $(wildcard flow/lib/*.tcl)
+	LEVEL=$* PNR_THREADS=$(PNR_THREADS) \
+	$(LAYPNR) -exit flow/steps/check.tcl > $@.next 2>&1 || (tail -30 $@.next; exit 1)
+	mv $@.next $@
+	grep -E "check:" $@
+
+# One layout script in a session of its own, for the project's checks outside the stages.
+LAYOUT_SCRIPT = $(LAYPNR) -exit
+
+# EQUIVALENCE
+# The placed, scan-stitched netlist is proved against the RTL, with the synthesis stages as hints.
+# The checker refuses paths through links and inputs in its own folder, so it runs in the level's
+# real build folder with its inputs one folder below. The scan outputs, which the RTL ties to 0,
+# leave both designs, and the test controls are held at 0. With several clocks the control rule
+# is turned off, so crossings are left to the sign-off crossing check.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+quoted_list = $(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))
+EQUIVALENCE_LIBRARIES = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+$(BUILD)/%/equivalence/proved: $(BUILD)/%/place.v $(BUILD)/%/synth.v tools/equivalence.yaml tools/remove_ports.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(GATESYN) ref --top $* $(addprefix --lib ,$(EQUIVALENCE_LIBRARIES)) --remove-port scan_out \
+	    --findings $(@D)/findings.txt -o $(@D)/reference.v $(call design_files,$*) > $(@D)/reference.log 2>&1 \
+	    || (tail -20 $(@D)/reference.log; exit 1)
+	tclsh tools/remove_ports.tcl $(BUILD)/$*/place.v $(@D)/netlist.v scan_out
+	sed -e "s|@TOP@|$*|" -e "s|@LIBRARIES@|$(call quoted_list,$(EQUIVALENCE_LIBRARIES))|" \
+	    -e "s|@CLOCKS@|$(call quoted_list,$(call design_clocks,$*))|" tools/equivalence.yaml > $(@D)/job.yaml
+	$(if $(word 2,$(call design_clocks,$*)),echo "control_rule: off" >> $(@D)/job.yaml)
+	cd $$(realpath $(BUILD)/$*) && $(EQCHECK) --config equivalence/job.yaml > equivalence/run.log 2>&1 \
+	    || (tail -5 equivalence/run.log; exit 1)
+	grep -h "Verdict" $(@D)/run.log
+	touch $@
