@@ -8,6 +8,7 @@ PARTITIONS := lane framing
 LEVELS := $(PARTITIONS) modulator
 
 design_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))"))
+design_clocks = $(if $(wildcard designs/$(1).json),$(shell python3 -c "import json; print(' '.join(clock['port'] for clock in json.load(open('designs/$(1).json'))['clocks']))"))
 design_resets = $(if $(wildcard designs/$(1).json),$(shell python3 -c "import json; d = json.load(open('designs/$(1).json')); print(' '.join([d['reset']['port']] + [r['port'] for r in d.get('more_resets') or []]))"))
 flow_library := $(wildcard flow/lib/*.tcl)
 
@@ -16,6 +17,7 @@ SYNTH_CORE_PERIOD := 888.9
 
 .PHONY: all $(LEVELS) FORCE
 .PHONY: $(addsuffix -synth,$(LEVELS)) $(addsuffix -floorplan,$(LEVELS)) $(addsuffix -place,$(LEVELS))
+.PHONY: $(addsuffix -checks,$(LEVELS)) $(addsuffix -equivalence,$(LEVELS)) $(addsuffix -floorplan-check,$(LEVELS))
 
 all: $(LEVELS)
 
@@ -38,6 +40,8 @@ define level_rules
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-place: $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.png $(BUILD)/$(1)/place_timing_888.9.rpt
+$(1)-checks: $(BUILD)/$(1)/place_checks.log
+$(1)-equivalence: $(BUILD)/$(1)/equivalence/proved
 
 $(BUILD)/$(1)/synth.v: SYNTH_TOP = $(1)
 $(BUILD)/$(1)/synth.v: SYNTH_FILES = $(call design_files,$(1))
@@ -74,3 +78,67 @@ $(BUILD)/%/abstract.hash: $(BUILD)/%/place.odb flow/lib/design.tcl flow/steps/ab
 # PICTURES
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/steps/picture.tcl
 	LEVEL=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/steps/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
+# The stages write a DEF beside each database, and placement also the netlist.
+$(BUILD)/%/floorplan.def: $(BUILD)/%/floorplan.odb ;
+$(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
+$(BUILD)/%/place.v: $(BUILD)/%/place.odb ;
+
+# FLOORPLAN CHECK
+# Holds a placed level and the flow's settings to the floorplan and scan targets.
+$(addsuffix -floorplan-check,$(LEVELS)): %-floorplan-check: $(BUILD)/%/floorplan.def $(BUILD)/%/place.def \
+		scripts/check_floorplan.tcl
+	LEVEL=$* FLOORPLAN_DEF=$(BUILD)/$*/floorplan.def PLACED_DEF=$(BUILD)/$*/place.def \
+	$(LAYOUT_SCRIPT) scripts/check_floorplan.tcl > $(BUILD)/$*/floorplan_check.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL) |^floorplan check|Error" $(BUILD)/$*/floorplan_check.log; exit $$status
+
+# The placed lane with its west register file unmirrored, which the check must refuse.
+FLOORPLAN_CASE := $(BUILD)/tests/lane_west_macro_unmirrored
+FLOORPLAN_CASE_MESSAGE := u_fifo.u_sram0.u_macro on the west side is R0, not MY
+
+.PHONY: floorplan-check-case
+floorplan-check-case: $(BUILD)/lane/floorplan.def $(BUILD)/lane/place.def scripts/check_floorplan.tcl \
+		tests/cases/lane_west_macro_unmirrored.tcl
+	mkdir -p $(FLOORPLAN_CASE)
+	tclsh tests/cases/lane_west_macro_unmirrored.tcl $(BUILD)/lane/place.def $(FLOORPLAN_CASE)/place.def
+	if LEVEL=lane FLOORPLAN_DEF=$(BUILD)/lane/floorplan.def PLACED_DEF=$(FLOORPLAN_CASE)/place.def \
+	    $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl > $(FLOORPLAN_CASE)/check.log 2>&1; then \
+	    echo "the floorplan check passed an unmirrored west register file"; exit 1; \
+	fi
+	grep -F "$(FLOORPLAN_CASE_MESSAGE)" $(FLOORPLAN_CASE)/check.log
+
+# CONTINUOUS INTEGRATION
+# Every step runs, even after one fails, and the target fails if any did. Only the lane is placed;
+# the other levels' early sign-off takes their synthesized netlists.
+SIGNOFF_CORES ?= 4
+CI_STEPS := signoff-lock $(addprefix function-,$(LEVELS)) lane-place lane-checks lane-equivalence \
+	$(addprefix early-,$(LEVELS)) lane-floorplan-check floorplan-check-case
+
+.PHONY: ci signoff-lock $(addprefix function-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+
+signoff-lock:
+	signoff lock
+
+$(addprefix function-,$(LEVELS)): function-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff-ci/$*-function
+
+early-lane: $(BUILD)/lane/place.def
+early-framing: $(BUILD)/framing/synth.v
+early-modulator: $(BUILD)/modulator/synth.v
+$(addprefix early-,$(LEVELS)): early-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(firstword $^) --out $(BUILD)/signoff-ci/$*-early
+
+ci:
+	@mkdir -p $(BUILD)
+	@passed=0; failed=0; summary=""; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+	    else result=FAILED; failed=$$((failed + 1)); fi; \
+	    line=$$(printf "%-24s %-7s %5d s" $$step $$result $$(($$(date +%s) - start))); \
+	    echo "$$line"; summary="$$summary$$line\n"; \
+	done; \
+	printf "\n$$summary"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -35,9 +35,21 @@ proc read_kit_liberty {corner} {
     }
 }
 
-# Constraints of a mode, with the platform's wire values for estimates.
+# Constraints of a mode, with the platform's wire values for estimates. The timer only warns about
+# an object that the constraints name and the design lacks, and drops the command, so such a
+# warning stops the run here.
 proc read_constraints {mode} {
-    read_sdc constraints/$::env(LEVEL)/$mode.sdc
+    set file constraints/$::env(LEVEL)/$mode.sdc
+    utl::teeStringBegin
+    set failed [catch {read_sdc $file} message]
+    set messages [utl::teeStringEnd]
+    if {$failed} {
+        error $message
+    }
+    set unmatched [regexp -all -inline -line {^\[WARNING STA-[0-9]+\] .*\mnot found\M.*$} $messages]
+    if {[llength $unmatched]} {
+        error "objects named in $file but missing from the design: [llength $unmatched]"
+    }
     source $::platform_dir/setRC.tcl
 }
 

@@ -1,5 +1,6 @@
 source flow/lib/design.tcl
 source flow/lib/scan.tcl
+source flow/lib/checks.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set_thread_count $::env(PNR_THREADS)
 
@@ -35,9 +36,15 @@ detailed_placement
 check_placement
 global_connect
 
+# CHECKS
+check_macros
+check_constraints
+check_supplies
+
 # REPORTS
 estimate_parasitics -placement
 report_stage_timing $::build_dir/place_timing.rpt
 report_utilization $::build_dir/place_utilization.rpt
 report_cell_usage > $::build_dir/place_cells.rpt
 save_stage place
+write_verilog $::build_dir/place.v
