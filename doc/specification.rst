@@ -237,9 +237,10 @@ Shaper
 The shaper is a polyphase square-root raised-cosine filter with roll-off 0.25 at two samples per symbol.
 It spans ``SPAN`` symbols with 2 * ``SPAN`` + 1 fixed coefficients C[0] to C[2 * SPAN]; ``SPAN`` is the lane's sizing parameter (6 to 10).
 C[k] = round(1024 * h((k - SPAN) / 2) / h(0)), h being the filter's impulse response in symbol periods, so the centre coefficient is 1024.
-The coefficients are generated into ``shaper_coefficients_pkg`` by ``scripts/srrc_coefficients.py``; for SPAN = 8 they are
+The coefficients are generated into ``shaper_coefficients_pkg`` by ``scripts/srrc_coefficients.py``.
+``SPAN`` is 10, the span of the trial synthesis that came nearest the planned lane size (runs/span-selection.rst), and the 21 coefficients are
 
-    20, -18, -36, 63, 51, -163, -62, 596, 1024, 596, -62, -163, 51, 63, -36, -18, 20.
+    -7, -3, 20, -18, -36, 63, 51, -163, -62, 596, 1024, 596, -62, -163, 51, 63, -36, -18, 20, -3, -7.
 
 With x[n] the mapper output of cycle n (I and Q alike), the two samples of cycle n are
 

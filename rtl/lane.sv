@@ -1,6 +1,6 @@
 // Lane partition: skew FIFO, frame alignment, configuration and sample datapath.
 module lane #(
-  parameter int SPAN = 8
+  parameter int SPAN = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,
