@@ -231,11 +231,13 @@ module lane_shaper_phase
     localparam int COEFFICIENT = tap_coefficient(tap);
     localparam int TERMS = csd_terms(COEFFICIENT);
     localparam bit CENTRE = (2 * tap + 1 == TAPS);
+    localparam int OFFSET = leaf_offset(tap);
 
     if (CENTRE && TERMS == 1) begin : g_delayed
       // A centre tap of one digit needs no register of its own, because the
       // next delay-line register already holds its symbol one cycle later.
-      assign leaf[leaf_offset(tap)] = SUM_WIDTH'(signed'(history[12*(tap+1) +: 12])) <<< csd_position(COEFFICIENT, 0);
+      localparam int SHIFT = csd_position(COEFFICIENT, 0);
+      assign leaf[OFFSET] = SUM_WIDTH'(signed'(history[12*(tap+1) +: 12])) <<< SHIFT;
     end else begin : g_registered
       logic signed [12:0]          operand;
       logic signed [SUM_WIDTH-1:0] wide_operand;
@@ -249,7 +251,7 @@ module lane_shaper_phase
       assign wide_operand = SUM_WIDTH'(operand);
 
       for (genvar part = 0; part < (TERMS + 1) / 2; part++) begin : g_leaf
-        localparam int LEAF = leaf_offset(tap) + part;
+        localparam int LEAF = OFFSET + part;
         localparam int WIDTH = signed_width(leaf_bound(LEAF));
         localparam int ZEROS = leaf_zeros(LEAF);
         localparam int FIRST_SHIFT = csd_position(COEFFICIENT, 2 * part);
@@ -281,12 +283,13 @@ module lane_shaper_phase
   // STAGE 2: TWO ADDER LEVELS
   for (genvar node = 0; node < LEVEL1; node++) begin : g_level1
     localparam int WIDTH = signed_width(range_bound(2 * node, 2));
+    localparam bit FIRST_NEGATIVE = range_negative(2 * node, 1);
+    localparam bit SECOND_NEGATIVE = range_negative(2 * node + 1, 1);
 
     logic signed [WIDTH-1:0] node_value;
 
     if (2 * node + 1 < LEAVES) begin : g_add
-      assign node_value = WIDTH'(combine(leaf[2*node], leaf[2*node+1],
-                                         range_negative(2 * node, 1), range_negative(2 * node + 1, 1)));
+      assign node_value = WIDTH'(combine(leaf[2*node], leaf[2*node+1], FIRST_NEGATIVE, SECOND_NEGATIVE));
     end else begin : g_pass
       assign node_value = WIDTH'(leaf[2*node]);
     end
@@ -297,13 +300,14 @@ module lane_shaper_phase
   for (genvar node = 0; node < LEVEL2; node++) begin : g_level2
     localparam int WIDTH = signed_width(range_bound(4 * node, 4));
     localparam int ZEROS = range_zeros(4 * node, 4);
+    localparam bit FIRST_NEGATIVE = range_negative(4 * node, 2);
+    localparam bit SECOND_NEGATIVE = range_negative(4 * node + 2, 2);
 
     logic signed [SUM_WIDTH-1:0] node_value;
     logic signed [WIDTH-ZEROS-1:0] node_q;
 
     if (2 * node + 1 < LEVEL1) begin : g_add
-      assign node_value = combine(level1[2*node], level1[2*node+1],
-                                  range_negative(4 * node, 2), range_negative(4 * node + 2, 2));
+      assign node_value = combine(level1[2*node], level1[2*node+1], FIRST_NEGATIVE, SECOND_NEGATIVE);
     end else begin : g_pass
       assign node_value = level1[2*node];
     end
@@ -316,8 +320,11 @@ module lane_shaper_phase
   end
 
   // STAGE 3: LAST ADDER LEVEL, ROUNDING AND SATURATION
+  localparam bit LOWER_NEGATIVE = range_negative(0, 4);
+  localparam bit UPPER_NEGATIVE = range_negative(4, 4);
+
   if (LEVEL2 == 2) begin : g_root_add
-    assign total = combine(level2[0], level2[1], range_negative(0, 4), range_negative(4, 4));
+    assign total = combine(level2[0], level2[1], LOWER_NEGATIVE, UPPER_NEGATIVE);
   end else begin : g_root_pass
     assign total = level2[0];
   end
