@@ -27,9 +27,45 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "modulator_tb",
+    "files": [
+      "rtl/shaper_coefficients_pkg.sv",
+      "rtl/synchronizer.sv",
+      "rtl/reset_synchronizer.sv",
+      "rtl/lane_saturate.sv",
+      "rtl/lane_multiplier.sv",
+      "rtl/lane_shaper_phase.sv",
+      "rtl/lane_shaper.sv",
+      "rtl/lane_preemphasis.sv",
+      "rtl/lane_mapper.sv",
+      "rtl/lane_datapath.sv",
+      "rtl/lane_config.sv",
+      "rtl/lane_symbol_reader.sv",
+      "rtl/lane_skew_fifo.sv",
+      "rtl/lane.sv",
+      "rtl/apb_bridge.sv",
+      "rtl/bridge_core.sv",
+      "rtl/register_file.sv",
+      "rtl/alignment_controller.sv",
+      "rtl/dac_registers.sv",
+      "rtl/modulator.sv",
+      "model/modulator_model_pkg.sv",
+      "tb/modulator_tb_pkg.sv",
+      "tb/modulator_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_framing",
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/modulator_model_pkg.sv",
   "macros": [
     "fakeregfile_128x64"
   ],

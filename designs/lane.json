@@ -29,9 +29,43 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "modulator_tb",
+    "files": [
+      "rtl/synchronizer.sv",
+      "rtl/reset_synchronizer.sv",
+      "rtl/framing_config.sv",
+      "rtl/framing_geometry.sv",
+      "rtl/framing_ingress.sv",
+      "rtl/framing_buffer.sv",
+      "rtl/framing_reader.sv",
+      "rtl/framing_gearbox.sv",
+      "rtl/framing_builder.sv",
+      "rtl/framing_stream.sv",
+      "rtl/framing_crossbar.sv",
+      "rtl/framing.sv",
+      "rtl/apb_bridge.sv",
+      "rtl/bridge_core.sv",
+      "rtl/register_file.sv",
+      "rtl/alignment_controller.sv",
+      "rtl/dac_registers.sv",
+      "rtl/modulator.sv",
+      "model/modulator_model_pkg.sv",
+      "tb/modulator_tb_pkg.sv",
+      "tb/modulator_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/modulator_model_pkg.sv",
   "macros": [
     "fakeregfile_128x64"
   ],
