@@ -20,23 +20,47 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
 	grep -E "FLOW-04[0-2]|PROOF-001" $(@D)/synth.log || true
 
 # LAYOUT STAGES
-# Each stage script reads LEVEL and writes its database and DEF under $(BUILD)/$(LEVEL).
+# Each stage script reads LEVEL and writes its database and DEF under $(BUILD)/$(LEVEL). The stages
+# after placement repair timing at the ECO revision's period, and each leaves its wall time in
+# STAGE.time beside its log.
+define layout_stage
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	echo "LEVEL=$* $(LAYPNR) -exit flow/steps/$(1).tcl"; \
+	LEVEL=$* PNR_THREADS=$(PNR_THREADS) REPAIR_CORE_PERIOD=$(ECO_CORE_PERIOD) \
+	$(LAYPNR) -exit flow/steps/$(1).tcl > $(@D)/$(1).log 2>&1 || { tail -30 $(@D)/$(1).log; exit 1; }; \
+	echo "$(1) $$(($$(date +%s) - start)) s" > $(@D)/$(1).time
+endef
+
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.hash
-	LEVEL=$* PNR_THREADS=$(PNR_THREADS) \
-	$(LAYPNR) -exit flow/steps/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -30 $(@D)/floorplan.log; exit 1)
+	$(call layout_stage,floorplan)
 
 $(BUILD)/%/place.odb: $(BUILD)/%/place.hash
-	LEVEL=$* PNR_THREADS=$(PNR_THREADS) \
-	$(LAYPNR) -exit flow/steps/place.tcl > $(@D)/place.log 2>&1 || (tail -30 $(@D)/place.log; exit 1)
+	$(call layout_stage,place)
 
-# One session for each corner, so that each view carries its own corner's delays.
+$(BUILD)/%/clock.odb: $(BUILD)/%/clock.hash
+	$(call layout_stage,clock)
+
+$(BUILD)/%/global_route.odb: $(BUILD)/%/global_route.hash
+	$(call layout_stage,global_route)
+
+$(BUILD)/%/route.odb: $(BUILD)/%/route.hash
+	$(call layout_stage,route)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.hash
+	$(call layout_stage,final)
+
+# One session for each corner, so that each view carries its own corner's delays. The netlist and
+# constraints are those of the last stage.
 $(BUILD)/%/abstract/views.done: $(BUILD)/%/abstract.hash
 	mkdir -p $(@D)
 	for corner in SS TT FF; do \
 	  LEVEL=$* CORNER=$$corner PNR_THREADS=$(PNR_THREADS) \
 	  $(LAYPNR) -exit flow/steps/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 || { tail -30 $(@D)/abstract_$$corner.log; exit 1; }; \
 	done
-	sha256sum $(@D)/*.lef $(@D)/*.lib > $@
+	cp $(BUILD)/$*/final.v $(@D)/$*.v
+	cp $(BUILD)/$*/final.sdc $(@D)/$*.sdc
+	sha256sum $(@D)/*.lef $(@D)/*.lib $(@D)/*.spef $(@D)/$*.v $(@D)/$*.sdc > $@
 
 # Placed timing at the ECO revision's period.
 $(BUILD)/%/place_timing_888.9.rpt: $(BUILD)/%/place.odb flow/steps/report.tcl
