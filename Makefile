@@ -12,12 +12,16 @@ design_clocks = $(if $(wildcard designs/$(1).json),$(shell python3 -c "import js
 design_resets = $(if $(wildcard designs/$(1).json),$(shell python3 -c "import json; d = json.load(open('designs/$(1).json')); print(' '.join([d['reset']['port']] + [r['port'] for r in d.get('more_resets') or []]))"))
 flow_library := $(wildcard flow/lib/*.tcl)
 
-# Logic is built for the ECO revision's period, since that revision adds no flops.
-SYNTH_CORE_PERIOD := 888.9
+# Logic is built for the ECO revision's period, since that revision adds no flops, and the layout's
+# timing repair aims at it too.
+ECO_CORE_PERIOD := 888.9
+SYNTH_CORE_PERIOD := $(ECO_CORE_PERIOD)
 
 .PHONY: all $(LEVELS) FORCE
 .PHONY: $(addsuffix -synth,$(LEVELS)) $(addsuffix -floorplan,$(LEVELS)) $(addsuffix -place,$(LEVELS))
 .PHONY: $(addsuffix -checks,$(LEVELS)) $(addsuffix -equivalence,$(LEVELS)) $(addsuffix -floorplan-check,$(LEVELS))
+.PHONY: $(addsuffix -clock,$(LEVELS)) $(addsuffix -global-route,$(LEVELS)) $(addsuffix -route,$(LEVELS))
+.PHONY: $(addsuffix -final,$(LEVELS)) $(addsuffix -views,$(PARTITIONS))
 
 all: $(LEVELS)
 
@@ -40,6 +44,10 @@ define level_rules
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-place: $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.png $(BUILD)/$(1)/place_timing_888.9.rpt
+$(1)-clock: $(BUILD)/$(1)/clock.odb
+$(1)-global-route: $(BUILD)/$(1)/global_route.odb
+$(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-final: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
 $(1)-checks: $(BUILD)/$(1)/place_checks.log
 $(1)-equivalence: $(BUILD)/$(1)/equivalence/proved
 
@@ -60,29 +68,78 @@ $(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth.v $(flow_library) flow/steps/f
 $(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.odb $(flow_library) flow/steps/place.tcl \
 		flow/$(1)/setup.tcl constraints/$(1)/func.sdc FORCE
 	$$(content_hash)
+
+$(BUILD)/$(1)/clock.hash: private STAGE_SETTINGS = $(ECO_CORE_PERIOD)
+$(BUILD)/$(1)/clock.hash: $(BUILD)/$(1)/place.odb $(flow_library) flow/steps/clock.tcl \
+		flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)/func.sdc FORCE
+	$$(content_hash)
+
+$(BUILD)/$(1)/global_route.hash: private STAGE_SETTINGS = $(ECO_CORE_PERIOD)
+$(BUILD)/$(1)/global_route.hash: $(BUILD)/$(1)/clock.odb $(flow_library) flow/steps/global_route.tcl \
+		flow/$(1)/setup.tcl constraints/$(1)/func.sdc FORCE
+	$$(content_hash)
+
+$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/global_route.odb $(flow_library) flow/steps/route.tcl \
+		flow/$(1)/setup.tcl constraints/$(1)/func.sdc FORCE
+	$$(content_hash)
+
+$(BUILD)/$(1)/final.hash: private STAGE_SETTINGS = $(ECO_CORE_PERIOD)
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/route.odb $(flow_library) flow/steps/final.tcl \
+		flow/$(1)/setup.tcl constraints/$(1)/func.sdc FORCE
+	$$(content_hash)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-lane: lane-place $(BUILD)/lane/abstract/views.done
-framing: framing-place $(BUILD)/framing/abstract/views.done
-modulator: modulator-place
+lane: lane-final lane-views
+framing: framing-final framing-views
+modulator: modulator-final
+
+$(addsuffix -views,$(PARTITIONS)): %-views: $(BUILD)/%/abstract/views.done
 
 $(BUILD)/modulator/synth.v: SYNTH_BLACKBOXES = $(PARTITIONS)
 $(BUILD)/modulator/floorplan.hash: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/views.done)
+$(BUILD)/modulator/clock.hash: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/views.done)
 
 # PARTITION VIEWS
-$(BUILD)/%/abstract.hash: $(BUILD)/%/place.odb flow/lib/design.tcl flow/steps/abstract.tcl \
-		flow/%/setup.tcl constraints/%/func.sdc FORCE
+# LEF, Liberty, parasitics for each corner, netlist and constraints of the routed partition.
+$(BUILD)/%/abstract.hash: $(BUILD)/%/final.odb $(BUILD)/%/final.v $(BUILD)/%/final.sdc flow/lib/design.tcl \
+		flow/steps/abstract.tcl flow/%/setup.tcl constraints/%/func.sdc FORCE
 	$(content_hash)
+
+# GDS
+# The routed layout with the kit's cells merged in. The register files have no layout and stay
+# black boxes; the top takes in the partitions' own GDS.
+PYTHON_EXE ?= python3
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BLOCK_LEFS :=
+BLOCK_GDS :=
+$(BUILD)/modulator/final.gds: BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef)
+$(BUILD)/modulator/final.gds: BLOCK_GDS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds)
+$(BUILD)/modulator/final.gds: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/steps/merge_gds.py
+	$(PYTHON_EXE) flow/steps/merge_gds.py --def $< --top $* --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(KIT_LEFS) $(BLOCK_LEFS) --gds $(KIT_GDS) $(BLOCK_GDS) --allow-empty 'fakeregfile_.*' \
+	    --out $@ > $(@D)/merge_gds.log 2>&1 || (tail -20 $(@D)/merge_gds.log; exit 1)
 
 # PICTURES
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/steps/picture.tcl
-	LEVEL=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/steps/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+	LEVEL=$* STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/steps/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
-# The stages write a DEF beside each database, and placement also the netlist.
+$(BUILD)/%/final.png: $(BUILD)/%/final.def flow/steps/picture.tcl
+	LEVEL=$* STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/steps/picture.tcl > $(BUILD)/$*/final_picture.log 2>&1
+
+# The stages write a DEF beside each database, placement also the netlist, and the last stage the
+# netlist, parasitics and constraints.
 $(BUILD)/%/floorplan.def: $(BUILD)/%/floorplan.odb ;
 $(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
 $(BUILD)/%/place.v: $(BUILD)/%/place.odb ;
+$(BUILD)/%/final.def: $(BUILD)/%/final.odb ;
+$(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
+$(BUILD)/%/final.sdc: $(BUILD)/%/final.odb ;
 
 # FLOORPLAN CHECK
 # Holds a placed level and the flow's settings to the floorplan and scan targets.

@@ -3,7 +3,8 @@ design = "designs/framing.json"
 
 [files]
 synth = "build/framing/synth.v"
-def = "build/framing/place.def"
+def = "build/framing/final.def"
+gds = "build/framing/final.gds"
 
 [[mode]]
 name = "func"

@@ -3,7 +3,8 @@ design = "designs/lane.json"
 
 [files]
 synth = "build/lane/synth.v"
-def = "build/lane/place.def"
+def = "build/lane/final.def"
+gds = "build/lane/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,14 +1,21 @@
 # OUTLINE
 # The core holds the synthesized cells, grown by the scan swap, and the buffer macros at the
-# planned utilization, in the plan's proportions of 170 by 40.7.
+# planned utilization, in the plan's proportions of 170 by 40.7, but never less tall than the
+# macros and the band above them. Every net between the two stream halves crosses over the
+# middle pair of macros, so the band is sized for them.
+lassign [master_size fakeregfile_128x64] macro_width macro_height
 set area [expr {[instance_area standard] + [scan_swap_growth] + [instance_area macro]}]
 lassign [outline_for_area $area $::utilization $::aspect_ratio] width height
+set least_height [snap [expr {$macro_height + $::band_over_macros}] $::outline_step_y]
+if {$height < $least_height} {
+    set height $least_height
+    set width [snap [expr {$area / $::utilization / $height}] $::outline_step_x]
+}
 core_outline $width $height
 
 # BUFFER MACROS
 # Each stream's pair sits flush with the south edge at the two ends of its half, pins facing the
 # middle of that half, so that stream 0 keeps the west half and stream 1 the east.
-lassign [master_size fakeregfile_128x64] macro_width macro_height
 set half [expr {$width / 2.0}]
 set macro_gap 1.0
 foreach stream {0 1} {

@@ -21,16 +21,6 @@ proc core_outline {width height} {
     source $::platform_dir/openRoad/make_tracks.tcl
 }
 
-proc macro_instances {master_name} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master_name} {
-            lappend found [$inst getName]
-        }
-    }
-    return [lsort -dictionary $found]
-}
-
 proc master_size {master_name} {
     set master [[ord::get_db] findMaster $master_name]
     set unit [[ord::get_db_tech] getDbUnitsPerMicron]

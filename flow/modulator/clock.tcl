@@ -1,6 +1,8 @@
-# CLOCK TREE
-# Used after placement, not yet run. It will hold the trunk of clk from the middle of the south
-# edge to each partition's clock pin (the middle of a lane's south edge and of the framing
-# partition's north edge), balanced to each partition's measured mean register latency from its
-# routed views, and the trees of the top's own registers on clk and pclk, within 230 ps of
-# insertion for the trunk, then the constraints read again with clock_tree_built set.
+# CLOCK TREES
+# clk enters at the middle of the south edge. Its sinks are the top's own registers and the clock
+# pins of the lanes and the framing partition, whose timing views carry each partition's register
+# latency, so that the trunk to a partition is shorter by that latency and every register of the
+# hierarchy is clocked in one window. pclk serves the APB bridge alone. LVT buffers only.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 20
