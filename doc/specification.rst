@@ -128,6 +128,9 @@ A frame's payload takes exactly 8 * W * b bits:
 A stream starts to build a frame only when the packet's whole payload is in its ingress buffer: either ceil(8 * W * b / 64) words of the packet, or the packet's ``tlast``.
 The builder then writes one lane word per cycle while the lane accepts it, so no source pause can open a gap inside a frame.
 The longest payload, 224 x 8 x 5 bits, is 140 words of the 256-word ingress buffer.
+A frame can start three cycles after the word that completes its payload is taken.
+Each stream keeps the positions of up to 16 packet ends beside its buffer, and ``tready`` also falls when that table is nearly full.
+A packet longer than its payload has its excess words skipped as they arrive, and the next frame waits for the packet's ``tlast``.
 
 Carriers, X and Y
 -----------------
@@ -137,6 +140,8 @@ A carrier's frames alternate between its X and Y lanes, starting with X after re
 X and Y frames of a carrier come in pairs of equal length.
 
 When a stream has sent an X frame and cannot start its next frame for ``FILL_TIMEOUT`` cycles, it sends a fill frame to Y instead.
+The count starts when the X frame's last word leaves the builder, and 0 means at once.
+A packet whose payload is buffered by the cycle of the timeout wins over the fill frame.
 A fill frame has the stream's geometry, the complemented header pattern, pilots as programmed, and index 0 in every data slot, and ``FILLS`` counts it.
 This sends the last frame of an odd count, which the alignment of the carrier would otherwise hold back.
 
@@ -207,6 +212,11 @@ If a top pipeline stage is ever added, both lanes of a carrier get the same numb
 
 If a lane's FIFO runs empty inside a frame, it sends no symbol in that cycle and ``UNDERRUNS`` counts the cycle.
 The design's flow control keeps this from happening.
+A lane cannot see where a frame ends, so cycles without a word are counted only when the next word continues a frame, and dropped when it starts one.
+
+A release is taken only in the window that the loop gives, at least 3 cycles after the lane's marker; the top's two flops guarantee it.
+After a reset a lane sends its first symbol only after at least ``SPAN`` + 1 cycles without one, which the 8-cycle reset and the alignment loop always give, so the filter registers, which have no reset, are clear.
+``out_data`` is zero whenever ``out_valid`` is low.
 
 Mapper
 ~~~~~~
@@ -281,3 +291,77 @@ Verification numbers
 * Throughput: in the sustained workload every lane sends one symbol per cycle from its carrier's first aligned frame start.
 * Within a carrier, ``dac_frame`` is high in lane 2c and lane 2c + 1 in the same cycles.
 * Between two ``dac_frame`` pulses of a lane lie at least 8 * T cycles, T being the frame's length in words, and the symbols of the frame are contiguous.
+
+Physical plan
+-------------
+
+The figures below are from the flow run of commit "Take every level through clock tree, routing, fill and GDS" (records under runs/).
+The plan's outlines were first estimates at 0.13 um2 a cell; the outlines are now derived from each level's measured synthesized area, including the growth of every flop to its scan twin, at the starting utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core (um)
+     - Starting utilization
+     - Routed utilization
+     - Routing layers
+     - Supply pins
+   * - ``lane``
+     - 79.92 x 62.64
+     - 54%
+     - 57.0%
+     - M1 to M5
+     - M5
+   * - ``framing``
+     - 113.62 x 47.52
+     - 52%
+     - 55.2%
+     - M1 to M5
+     - M5
+   * - ``modulator``
+     - 359.86 x 133.92 (2.7:1)
+     - none
+     - 54.1% (blocks included)
+     - M1 to M7
+     - M9
+
+The framing core is 113.6 x 47.5 um rather than a long thin strip, because at its measured area a 36.7 um tall core left 3.1 um above the 33.6 um macros, and the traffic between the two stream halves overflowed there; a band of 13 um above the macros at the same utilization routes clean.
+
+Floorplan:
+
+* The four lanes sit in a row under an 8.6 um north strip that holds the DAC registers, with channels of 9.9 um between them.
+* The framing partition is centred on the south band, with a 10.8 um horizontal channel between it and the lanes that carries the lane words, the clock trunk, the alignment and configuration wires.
+* APB pins are on the west edge, stream pins on the south edge under their stream's half of the framing partition, DAC pins on the north edge above their lane, and ``clk`` in the middle of the south edge.
+* In a lane the two macros sit flush with the south edge at the west and east corners with their pins facing the centre (west macro MY). Input, alignment and configuration pins are on the south edge, samples on the north edge, and logic flows north.
+* In the framing partition each stream's pair of macros sits flush with the south edge in its half, stream pins on the south edge, and lane words on the north edge in lane order.
+
+Port budgets:
+
+* Top ports have the specification's budgets against the mean clock arrival: frame inputs 50% of the period in and out, DAC outputs 40%, APB 45% of 10 ns.
+* A partition port path gets 25% of the period inside the partition (an input or output delay of 75%), and every partition port is registered, so a top path runs flop to flop through at most the top's buffers.
+  Across the top, the 75% left over holds 27.8 ps of uncertainty, 40 ps of clock OCV on the unshared tree and 20 ps of skew between partitions.
+
+Clocking:
+
+* ``clk`` enters at the middle of the south edge.
+  Each partition has its own tree (LVT buffers, at most 300 ps of insertion and 40 ps of spread), and the top's trunk is balanced to each partition's measured mean register latency from its routed views.
+* The 595 ps insertion limit and 100 ps skew limit apply across the hierarchy. The 100 ps window is split 40 ps inside a partition, 20 ps of trunk mismatch, 20 ps of macro lead and 20 ps for the top's own registers and corner drift.
+* The macros' clock pins are left off the tree builder and hung on their own buffers near the register mean; macro input hold is met with delay cells.
+* Registers on port paths stay within 30 ps of their level's mean arrival at every corner.
+
+Power:
+
+* Partitions have M1 and M2 rails and M5 straps, with supply pins on M5. The top adds M6 and M7 straps and carries power on M8 and M9, with supply pins on M9.
+* The 2.5% static IR limit is shared out as 1.75% to the top and 0.75% to each partition, per rail, with 3 mW for each macro.
+
+Test:
+
+* Full scan with ``SDFHx1`` flops swapped in after the floorplan and chains stitched by location after global placement. ASAP7's scan flop has only an inverted output, so chains invert.
+* Chains stay inside one partition copy and one clock domain and hold at most 1,000 flops: 8 chains a lane, 6 in the framing partition, 3 ``clk`` chains and 1 ``pclk`` chain in the top. The reset synchronizers' flops are not on a chain.
+* Clock gates are ``ICGx1`` with ``test_mode`` as their test enable.
+
+Vt: flops and clock buffers are LVT, logic RVT where slack allows. The requirement allows 28% SLVT; the base revision keeps each level at or below 24%, which leaves the ECO four points of swaps.
+
+Measured size: the lane synthesizes to 12,308 cells at ``SPAN`` = 10, the framing partition to 10,368 and the top's own logic to 1,324, against the plan's estimates of 26,000, 19,000 and 9,000.
+No function was added or removed to approach the estimates.
