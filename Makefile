@@ -164,6 +164,22 @@ floorplan-check-case: $(BUILD)/lane/floorplan.def $(BUILD)/lane/place.def script
 	fi
 	grep -F "$(FLOORPLAN_CASE_MESSAGE)" $(FLOORPLAN_CASE)/check.log
 
+# SIGN-OFF
+# Every level from its sources to GDS, then one whole sign-off run at a time, partitions first,
+# since the top's run needs each partition's passing run on the same GDS. The project's own
+# floorplan checks follow. Each run writes to build/signoff/LEVEL, where the top finds its blocks'.
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+signoff: $(addprefix signoff-,$(LEVELS)) $(addsuffix -floorplan-check,$(LEVELS)) floorplan-check-case
+
+signoff-lane: lane
+	signoff run signoff/lane.toml -j $(SIGNOFF_CORES)
+
+signoff-framing: framing signoff-lane
+	signoff run signoff/framing.toml -j $(SIGNOFF_CORES)
+
+signoff-modulator: modulator signoff-framing
+	signoff run signoff/modulator.toml -j $(SIGNOFF_CORES)
+
 # CONTINUOUS INTEGRATION
 # Every step runs, even after one fails, and the target fails if any did. Only the lane is placed;
 # the other levels' early sign-off takes their synthesized netlists.

@@ -33,3 +33,8 @@ output_pct = [0.0, 75.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 against = "mean"
+
+# POWER
+# The specification assumes 3 mW for each 128 x 64 register file, whose Liberty view has no power.
+[power]
+macro_mw.fakeregfile_128x64 = 3.0

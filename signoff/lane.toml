@@ -33,3 +33,19 @@ output_pct = [0.0, 75.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 against = "mean"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "reserved bits of the configuration read bus; the widest lane register ends at bit 27"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "reserved bits of the configuration write bus; table entries hold I in bits 11:0 and Q in bits 27:16"
+
+# POWER
+# The specification assumes 3 mW for each 128 x 64 register file, whose Liberty view has no power.
+[power]
+macro_mw.fakeregfile_128x64 = 3.0

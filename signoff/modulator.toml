@@ -3,7 +3,8 @@ design = "designs/modulator.json"
 
 [files]
 synth = "build/modulator/synth.v"
-def = "build/modulator/place.def"
+def = "build/modulator/final.def"
+gds = "build/modulator/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,90 @@
+Runs
+====
+
+One row a run that decided something. Slack is the worst at SS for setup and at FF for hold, in ps, at 925.9 ps unless marked.
+Overflow is global-route overflow in edges; DRC is the router's violation count.
+A short record of each decision is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - span 8 trial
+     - lane
+     - placement
+     - +17.6 (888.9: -18.0)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 2,410 (synthesis)
+     - span-selection.rst
+   * - span 10 trial
+     - lane
+     - placement
+     - +36.8 (888.9: +2.5)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 2,504 (synthesis)
+     - span-selection.rst
+   * - framing, first route
+     - framing
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 3,286
+     - not routed
+     - not recorded
+     - first-route.rst
+   * - top, first route
+     - modulator
+     - detailed route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 4,246
+     - not recorded
+     - first-route.rst
+   * - first full pass
+     - lane
+     - sign-off
+     - +28.9 (888.9: +14.0)
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 2,268
+     - first-signoff.rst
+   * - first full pass
+     - framing
+     - sign-off
+     - +25.5 (888.9: +12.3)
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 1,833
+     - first-signoff.rst
+   * - first full pass
+     - modulator
+     - detailed route
+     - +88.0 (888.9: +69.5)
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 488 (own cells)
+     - first-route.rst
