@@ -20,7 +20,7 @@ Bench runs are named by their ``+test`` plusarg.
      - A frame that ends inside a lane word sends filler slots on air (8PSK, 64-symbol header, 10-word payload: the 35th word carries 3 spare slots, so every frame is 3 symbols late).
      - serious
      - Geometry is programmed in whole lane words, so every frame starts in slot 0. The payload takes exactly its programmed bits, padded if ``tlast`` is early and cut if late, both counted.
-     - bench ``frames``
+     - bench ``widths``
    * - 2
      - A frame longer than a lane FIFO can never be aligned (3,000 symbols leave a carrier 984 samples apart at every frame).
      - serious
@@ -65,7 +65,7 @@ Bench runs are named by their ``+test`` plusarg.
      - Building frames before the gearbox needs a second bit shifter (at 3 bits a symbol a pilot falls at bit 32).
      - minor
      - The gearbox runs first; header and pilots are inserted at slot level.
-     - bench ``frames`` (pilots at 3 and 5 bits)
+     - bench ``widths`` (pilots at 3 and 5 bits)
    * - 11
      - The partition port budgets add up to the whole period, leaving clock OCV and skew between partitions unbudgeted.
      - minor
@@ -100,12 +100,12 @@ Bench runs are named by their ``+test`` plusarg.
      - Shaper and DAC behaviour in cycles without a symbol is undefined, so a frozen filter sends the last four symbols' peaks 100 cycles late.
      - serious
      - The mapper gives zero in every cycle without a symbol, both filters always advance, and ``dac_valid`` stays high until the tail has left.
-     - bench ``alignment``, ``frames`` (tails checked against the model)
+     - bench ``alignment``, ``widths`` (tails checked against the model)
    * - 18
      - A reset of one domain alone can hang APB, lose a write or repeat an access with a toggle handshake.
      - serious
      - Four-phase handshake; ``apb_pready`` stays low during a core reset and the pending access is carried out afterwards; after ``presetn`` no request is sent until the acknowledge is low; minimum reset lengths stated.
-     - bench ``core_reset``, ``apb_reset``, ``min_resets``
+     - bench ``core_reset``, ``apb_reset``, ``reset_length``
    * - 19
      - With a release offset longer than 8 minus the marker-to-release latency, every frame start costs symbol periods, and the lane no longer sustains one symbol a cycle.
      - serious
@@ -115,7 +115,7 @@ Bench runs are named by their ``+test`` plusarg.
      - A port gate released together with the synchronized reset would accept a word into a partition whose retimed reset is still asserted.
      - serious
      - The port gate releases only after the partition's retimed reset has released.
-     - bench ``core_reset``, ``min_resets``
+     - bench ``core_reset``, ``reset_length``
    * - 21
      - The plan's loop table ends at a corrected SRAM read, which a hold-only scheme never makes.
      - minor
