@@ -61,7 +61,18 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=widths +seed=2",
+      "+test=longest +seed=3",
+      "+test=alignment +seed=4",
+      "+test=pause +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=apb_reset +seed=8",
+      "+test=reset_length +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=config +seed=10",
+      "+test=backpressure +seed=11",
+      "+test=saturation +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
