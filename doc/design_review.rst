@@ -121,3 +121,8 @@ Bench runs are named by their ``+test`` plusarg.
      - minor
      - The loop is counted to the mapper input register, 8 edges, and the read-address update stays one cycle.
      - bench ``alignment``
+   * - 22
+     - At power-up with both resets at their minimum lengths, the core side leaves reset about 9 ns in, before the APB side's synchronous reset has cleared the bridge's request at its second ``pclk`` edge (up to 20 ns), so it can carry out an access that nobody issued (a forced power-up request set ``CTRL.ENABLE``).
+     - serious
+     - ``rst_n`` asserted together with ``presetn`` must also span 2 ``pclk`` cycles; the specification's reset lengths say so.
+     - four-state run on RTL and netlist (``make four-state``); bench ``reset_length``

@@ -21,7 +21,7 @@ Top ports
    * - ``rst_n``
      - in
      - async
-     - core reset, active low, at least 8 ``clk`` cycles
+     - core reset, active low, at least 8 ``clk`` cycles, and at least 2 ``pclk`` cycles when asserted together with ``presetn``
    * - ``pclk``
      - in
      -

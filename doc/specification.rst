@@ -71,6 +71,8 @@ Minimum reset lengths:
 
 * ``rst_n`` must stay low for at least 8 ``clk`` cycles.
   The synchronizer asserts at once, the partition retiming flop follows at the next edge, and the synchronous resets and the port gates need two more edges, so 8 cycles leave a margin of 4.
+* When ``presetn`` is asserted together with ``rst_n``, as at power-up, ``rst_n`` must also stay low for at least 2 ``pclk`` cycles.
+  The bridge's request flop is cleared by the APB side's synchronous reset at the second ``pclk`` edge; a core side that left reset earlier would sample the request's power-up value and could carry out an access that nobody issued.
 * ``presetn`` must stay low for at least 4 ``pclk`` cycles.
   The synchronizer and the bridge's synchronous reset need 2 edges.
 
