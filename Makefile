@@ -3,6 +3,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
 include tools/tools.mk
+include tools/simulation.mk
 
 PARTITIONS := lane framing
 LEVELS := $(PARTITIONS) modulator
@@ -164,12 +165,99 @@ floorplan-check-case: $(BUILD)/lane/floorplan.def $(BUILD)/lane/place.def script
 	fi
 	grep -F "$(FLOORPLAN_CASE_MESSAGE)" $(FLOORPLAN_CASE)/check.log
 
+# NETLIST SIMULATIONS
+# The scan shift and four-state runs take the routed netlists as the layout left them. They have
+# no rule that could start a layout again, so a missing netlist stops them: make LEVEL builds it.
+DFT_BUILD ?= $(BUILD)/dft
+level_netlists = $(if $(filter modulator,$(1)),$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.v)) \
+	$(BUILD)/$(1)/final.v
+
+define require_netlists
+	@for netlist in $(1); do \
+	    test -f $$netlist || { echo "$$netlist is missing: make $$(basename $$(dirname $$netlist))"; exit 1; }; \
+	done
+endef
+
+# The kit's cell models come in RVT only; the LVT and SLVT cells are the same models under their
+# own names, in copies in the build folder.
+KIT_CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+CELL_MODELS := $(foreach vt,R L SL,$(DFT_BUILD)/cells_$(vt).v)
+
+$(DFT_BUILD)/cells_%.v: $(KIT_CELL_MODELS)
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+
+# SCAN SHIFT
+# Every chain of a level, with its length from the flow's scan report and its polarity from the
+# netlist. The top takes pclk for its APB chain.
+SCAN_DEFINES.modulator := SCAN_APB_CLOCK
+
+.PHONY: scan-shift $(addprefix scan-shift-,$(LEVELS)) scan-shift-case
+scan-shift: $(addprefix scan-shift-,$(LEVELS))
+
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%: $(CELL_MODELS) scripts/scan_chains.tcl tb/scan_shift_tb.sv
+	$(call require_netlists,$(call level_netlists,$*))
+	mkdir -p $(DFT_BUILD)/scan_shift
+	tclsh scripts/scan_chains.tcl $* $(BUILD) $(DFT_BUILD)/scan_shift/$*.chains
+	$(call scan_shift_simulation,$*,$(call level_netlists,$*),$(DFT_BUILD)/scan_shift/$*.chains, \
+	    $(SCAN_DEFINES.$*),$(DFT_BUILD)/scan_shift/$*.log); \
+	status=$$?; \
+	grep -E "scan shift: (PASS|FAIL)|fails:" $(DFT_BUILD)/scan_shift/$*.log || tail -20 $(DFT_BUILD)/scan_shift/$*.log; \
+	test $$status -eq 0 && grep -q "scan shift: PASS" $(DFT_BUILD)/scan_shift/$*.log
+
+# The routed lane with the last flop of chain 3 left out, which the shift must fail at the
+# reported length, while the output follows the input one cycle early.
+SCAN_CASE := $(DFT_BUILD)/tests/lane_scan_chain_skip
+SCAN_CASE_MESSAGE := scan shift: chain 3 fails
+
+scan-shift-case: $(CELL_MODELS) scripts/scan_chains.tcl tb/scan_shift_tb.sv tests/cases/lane_scan_chain_skip.tcl
+	$(call require_netlists,$(BUILD)/lane/final.v)
+	mkdir -p $(SCAN_CASE)
+	tclsh tests/cases/lane_scan_chain_skip.tcl $(BUILD)/lane/final.v $(BUILD)/lane/scan_chains.rpt $(SCAN_CASE)/lane.v
+	tclsh scripts/scan_chains.tcl lane $(BUILD) $(SCAN_CASE)/lane.chains $(SCAN_CASE)/lane.v
+	if $(call scan_shift_simulation,lane,$(SCAN_CASE)/lane.v,$(SCAN_CASE)/lane.chains,,$(SCAN_CASE)/shift.log); then \
+	    echo "the scan shift passed a lane whose chain 3 is one flop short"; exit 1; \
+	fi
+	short=$$(awk '$$2 == "scan_in[3]" { print $$4 - 1 }' $(BUILD)/lane/scan_chains.rpt); \
+	grep -F "$(SCAN_CASE_MESSAGE)" $(SCAN_CASE)/shift.log | grep -F "the output follows the input at length $$short"
+
+# FOUR-STATE RESET
+# The top's RTL and its routed netlist, with the partitions' own netlists, from an unknown state
+# through both resets at their minimum lengths.
+.PHONY: four-state four-state-case
+four-state: $(CELL_MODELS) tb/four_state_tb.sv
+	$(call require_netlists,$(call level_netlists,modulator))
+	mkdir -p $(DFT_BUILD)/four_state
+	failed=0; \
+	for view in rtl netlist; do \
+	    if [ $$view = rtl ]; then sources="$(RTL_SOURCES)"; else sources="$(NETLIST_SOURCES) $(call level_netlists,modulator)"; fi; \
+	    log=$(DFT_BUILD)/four_state/$$view.log; \
+	    $(call four_state_simulation,$$sources,$$log) || failed=1; \
+	    echo "== $$view"; \
+	    grep -E "four-state:" $$log || { tail -20 $$log; failed=1; }; \
+	    grep -q "four-state: PASS" $$log || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# The lane's skew FIFO with the reset of its fill level removed, which leaves in_ready unknown.
+FOUR_STATE_CASE := $(DFT_BUILD)/tests/lane_fifo_level_unreset
+FOUR_STATE_CASE_MESSAGE := four-state: u_lane0.in_ready is unknown
+
+four-state-case: tb/four_state_tb.sv tests/cases/lane_fifo_level_unreset.tcl
+	mkdir -p $(FOUR_STATE_CASE)
+	tclsh tests/cases/lane_fifo_level_unreset.tcl rtl/lane_skew_fifo.sv $(FOUR_STATE_CASE)/lane_skew_fifo.sv
+	if $(call four_state_simulation,$(FOUR_STATE_CASE)/lane_skew_fifo.sv $(RTL_SOURCES),$(FOUR_STATE_CASE)/run.log); then \
+	    echo "the four-state run passed a lane FIFO whose level has no reset"; exit 1; \
+	fi
+	grep -F "$(FOUR_STATE_CASE_MESSAGE)" $(FOUR_STATE_CASE)/run.log
+
 # SIGN-OFF
 # Every level from its sources to GDS, then one whole sign-off run at a time, partitions first,
 # since the top's run needs each partition's passing run on the same GDS. The project's own
 # floorplan checks follow. Each run writes to build/signoff/LEVEL, where the top finds its blocks'.
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
-signoff: $(addprefix signoff-,$(LEVELS)) $(addsuffix -floorplan-check,$(LEVELS)) floorplan-check-case
+signoff: $(addprefix signoff-,$(LEVELS)) $(addsuffix -floorplan-check,$(LEVELS)) floorplan-check-case \
+	scan-shift scan-shift-case four-state four-state-case
 
 signoff-lane: lane
 	signoff run signoff/lane.toml -j $(SIGNOFF_CORES)
