@@ -4,6 +4,7 @@ package modulator_model_pkg;
 
   // Shaper span of the lane as built: change it here when the lane's default changes
   localparam int SHAPER_SPAN = 10;
+  localparam int MAX_SPAN = (MAX_TAPS - 1) / 2;
 
   localparam int MAX_FRAME_WORDS = 224;
   localparam int DIAGONAL_LEVEL = 1448;
@@ -170,7 +171,7 @@ package modulator_model_pkg;
   // zero, and the result is the lane's dac_data slice and dac_valid for that cycle.
   class lane_model;
     int        span;
-    int        coefficient[];
+    int        coefficient[2 * MAX_SPAN + 1];
     bit [31:0] table_entry[32];
     int        tap[3];
 
@@ -178,9 +179,10 @@ package modulator_model_pkg;
     int        position;
     bit        symbol_now;
 
-    int        history_i[];
-    int        history_q[];
-    bit        present[];
+    // Fixed arrays sized for the widest span, because dynamic arrays cost far more per step
+    int        history_i[MAX_SPAN + 1];
+    int        history_q[MAX_SPAN + 1];
+    bit        present[MAX_SPAN + 2];
     int        last_s0_i;
     int        last_s1_i;
     int        last_s0_q;
@@ -188,13 +190,9 @@ package modulator_model_pkg;
 
     function new(int shaper_span = SHAPER_SPAN);
       span = shaper_span;
-      coefficient = new[2 * span + 1];
-      for (int k = 0; k <= 2 * span; k++) begin
-        coefficient[k] = shaper_coefficients_pkg::coefficient(span, k);
+      foreach (coefficient[k]) begin
+        coefficient[k] = (k <= 2 * span) ? shaper_coefficients_pkg::coefficient(span, k) : 0;
       end
-      history_i = new[span + 1];
-      history_q = new[span + 1];
-      present = new[span + 2];
       foreach (table_entry[k]) begin
         table_entry[k] = '0;
       end

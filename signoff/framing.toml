@@ -38,3 +38,6 @@ against = "mean"
 # The specification assumes 3 mW for each 128 x 64 register file, whose Liberty view has no power.
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
+# The workload run prints the window in which all four lanes stream without a pause.
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

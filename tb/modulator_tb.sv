@@ -9,6 +9,9 @@ module modulator_tb;
   localparam int  READY_GUARD_EDGES = 3;    // synchronizer and partition retiming after rst_n rises
   localparam int  RESET_SETTLE = 4;         // edges before the DAC registers must read 0
   localparam int  MIN_LATENCY = 8;          // payload complete to first symbol, the release loop alone
+  localparam real BRIDGE_SETTLE = 100.0;    // ns after both resets before core accesses are timed
+  localparam int  CORE_WAITS_MIN = 4;       // wait states of a core access at the nominal clocks
+  localparam int  CORE_WAITS_MAX = 5;
 
   // DUT PORTS
   logic              clk;
@@ -88,8 +91,9 @@ module modulator_tb;
   int            reset_settle;
   int            ready_guard;
   int            core_reset_count;
+  realtime       core_reset_fall_time;
   realtime       core_reset_rise_time;
-  bit            pready_at_core_fall;
+  realtime       apb_reset_rise_time;
   longint        last_quiet_cycle;
 
   bit            fills_allowed;
@@ -124,6 +128,7 @@ module modulator_tb;
   realtime       apb_complete_time;
   int            apb_wait_cycles;
   longint        apb_start_cycle;
+  realtime       apb_start_time;
 
   // REPORTING
   function automatic void fail(string message);
@@ -262,8 +267,8 @@ module modulator_tb;
       left = lane_check[l].check(dac_data[48 * l +: 48], dac_valid[l], expected_data, expected_valid,
                                  resolved);
       if (left == 0) begin
-        fail($sformatf({"lane %0d sample mismatch at symbol %0d of the frame started at cycle %0d: ",
-                        "valid %b expected %b, I0 %0d Q0 %0d I1 %0d Q1 %0d expected %0d %0d %0d %0d"},
+        // The format is one literal: a concatenated format prints as a number in one simulator.
+        fail($sformatf("lane %0d sample mismatch at symbol %0d of the frame started at cycle %0d: valid %b expected %b, I0 %0d Q0 %0d I1 %0d Q1 %0d expected %0d %0d %0d %0d",
                        l, cycle - lane_check[l].frame_start, lane_check[l].frame_start,
                        dac_valid[l], expected_valid,
                        $signed(dac_data[48 * l +: 12]), $signed(dac_data[48 * l + 12 +: 12]),
@@ -425,8 +430,8 @@ module modulator_tb;
   endfunction
 
   function automatic void assert_core_reset();
-    pready_at_core_fall = (apb_pready === 1'b1);
     rst_n = 1'b0;
+    core_reset_fall_time = $realtime;
     reset_checks_armed = 1;
     core_in_reset = 1;
     reset_settle = RESET_SETTLE;
@@ -462,6 +467,11 @@ module modulator_tb;
     apb_checks_armed = 1;
   endfunction
 
+  function automatic void release_apb_reset();
+    presetn = 1'b1;
+    apb_reset_rise_time = $realtime;
+  endfunction
+
   // Holds presetn low across exactly `edges` rising edges of pclk from now.
   task automatic hold_apb_reset(int edges, real rise_phase);
     assert_apb_reset();
@@ -471,7 +481,7 @@ module modulator_tb;
     end
     repeat (edges) @(posedge pclk);
     #(rise_phase);
-    presetn = 1'b1;
+    release_apb_reset();
   endtask
 
   // APB REQUESTER
@@ -499,6 +509,7 @@ module modulator_tb;
     apb_paddr = address;
     apb_pwdata = write_data;
     apb_start_cycle = cycle;
+    apb_start_time = $realtime;
     @(posedge pclk);
     #(2.0);
     if (!presetn) begin
@@ -517,15 +528,20 @@ module modulator_tb;
       if (apb_pready === 1'b1) begin
         read_data = apb_prdata;
         error = apb_pslverr;
-        @(posedge pclk);
-        apb_complete_time = $realtime;
-        apb_wait_cycles = waits;
-        #(2.0);
-        apb_idle();
-        if ($isunknown(read_data) || $isunknown(error)) begin
-          fail($sformatf("APB access to %03h returned unknown data or error", address));
+
+        // A reset that falls before the edge withdraws apb_pready, and the transfer goes on.
+        #(1.45);
+        if (apb_pready === 1'b1) begin
+          @(posedge pclk);
+          apb_complete_time = $realtime;
+          apb_wait_cycles = waits;
+          #(2.0);
+          apb_idle();
+          if ($isunknown(read_data) || $isunknown(error)) begin
+            fail($sformatf("APB access to %03h returned unknown data or error", address));
+          end
+          return;
         end
-        return;
       end
       if (apb_pready !== 1'b0) begin
         fail($sformatf("apb_pready unknown during access to %03h", address));
@@ -591,11 +607,22 @@ module modulator_tb;
     started_in_reset = core_in_reset;
     apb_bus_cycle(request_write, request_address, request_data, result_data, result_error, result_aborted,
                   request_aligned);
+    across_reset = core_reset_count != resets_before;
+
+    // wait states of a core access, with both resets and their handshakes well behind
+    if (!result_aborted && request_address[11:3] != '0 && !started_in_reset && !across_reset
+        && reset_checks_armed && apb_checks_armed
+        && apb_start_time > apb_reset_rise_time + BRIDGE_SETTLE
+        && apb_start_time > core_reset_rise_time + BRIDGE_SETTLE
+        && (apb_wait_cycles < CORE_WAITS_MIN || apb_wait_cycles > CORE_WAITS_MAX)) begin
+      fail($sformatf("access to %03h took %0d wait states, expected %0d or %0d", request_address,
+                     apb_wait_cycles, CORE_WAITS_MIN, CORE_WAITS_MAX));
+    end
+
     if (result_aborted || !request_checked) begin
       return;
     end
-    across_reset = core_reset_count != resets_before;
-    done_before_reset = across_reset && pready_at_core_fall;
+    done_before_reset = across_reset && apb_complete_time < core_reset_fall_time;
     if ((started_in_reset || (across_reset && !done_before_reset))
         && register_kind(request_address) > REGISTER_BRIDGE && apb_complete_time < core_reset_rise_time) begin
       fail($sformatf("access to %03h completed during the core reset", request_address));
@@ -628,7 +655,12 @@ module modulator_tb;
     request_force = force_expectation;
     ticket = apb_served;
     apb_request = 1;
-    wait (apb_served != ticket);
+    // Wait on the counter itself rather than on a comparison with the local ticket: a
+    // compiled bench gives every inlined call of such a comparison its own trigger, and
+    // tests all of them at every time step.
+    while (apb_served == ticket) begin
+      @(apb_served);
+    end
   endtask
 
   // Checked register access: the response, the read data and the effect on the model
@@ -744,11 +776,17 @@ module modulator_tb;
 
   // Clears ENABLE, waits for STATUS.IDLE and checks the counters, levels and outputs.
   task automatic stop_and_wait_idle(int timeout_cycles = 20000);
+    set_ctrl(0, registers.ctrl_swap);
+    wait_status_idle(timeout_cycles);
+    audit();
+  endtask
+
+  // Polls STATUS until IDLE is 1.
+  task automatic wait_status_idle(int timeout_cycles = 20000);
     bit [31:0] status;
     bit        error;
     bit        aborted;
     longint    deadline;
-    set_ctrl(0, registers.ctrl_swap);
     deadline = cycle + timeout_cycles;
     do begin
       apb_transfer(0, STATUS_ADDRESS, 0, status, error, aborted);
@@ -761,7 +799,6 @@ module modulator_tb;
       end
     end while (!status[0]);
     registers.idle_state = IDLE_YES;
-    audit();
   endtask
 
   task automatic audit();
@@ -940,7 +977,7 @@ module modulator_tb;
       begin
         repeat (rng.range(4, 6)) @(posedge pclk);
         #(3.0);
-        presetn = 1'b1;
+        release_apb_reset();
       end
     join
     foreach (tracker[s]) begin
@@ -967,8 +1004,8 @@ module modulator_tb;
     load_taps(3, -55, 1117, -47);
     expect_contiguous = 1;
 
-    queue_packets(0, 60, geometry0, 0);
-    queue_packets(1, 60, geometry1, 0);
+    queue_packets(0, 40, geometry0, 0);
+    queue_packets(1, 40, geometry1, 0);
     wait_cycles(200);
 
     measuring = 1;
@@ -976,7 +1013,7 @@ module modulator_tb;
     measure_start[1] = -1;
     $display("FIGURE workload_start_ns %0.1f", $realtime);
     enable_framing();
-    wait_cycles(16000);
+    wait_cycles(8000);
     settle_mid_cycle();
     measure_end = cycle;
     measuring = 0;
@@ -1224,7 +1261,10 @@ module modulator_tb;
         for (int s = 0; s < 2; s++) begin
           need = payload_source_words((s == 0) ? geometry0 : geometry1);
           if (need > 1 && rng.chance(70)) begin
-            queue_packet(s, need + (rng.chance(30) ? 2 : 0), 0, rng.range(1, need - 1), rng.range(200, 1200));
+            queue_packet(s, need + (rng.chance(30) ? 2 : 0), 0, rng.range(1, need - 1), rng.range(100, 500));
+          end else if (rng.chance(50)) begin
+            // the tail of a long packet comes after its payload, which is framed meanwhile
+            queue_packet(s, need + 2, 0, need + rng.range(0, 1), rng.range(100, 500));
           end else begin
             queue_packet(s, need);
           end
@@ -1284,6 +1324,27 @@ module modulator_tb;
     bit        aborted;
     int        variant;
     int        frames_before[2];
+    bit [11:0] target;
+
+    // rst_n falls around the response of a core write, which is carried out again if the
+    // reset withheld apb_pready
+    for (int step = 0; step < 12; step++) begin
+      target = lane_register(step % 4, TAP0 + 12'(4 * (step % 3)));
+      written = 32'(rng.next()) & register_mask(target);
+      @(posedge pclk);
+      #(2.0);
+      fork
+        register_access(1, target, written, value, error, aborted, 1);
+        begin
+          #(30.0 + 2.5 * step);
+          pulse_core_reset(8, 0.3, 0.4);
+        end
+      join
+      check_register(target);
+    end
+    foreach (tracker[s]) begin
+      queue_flush(s);
+    end
 
     // the packet count at a reset is arbitrary, so a stop may need a fill frame
     fills_allowed = 1;
@@ -1360,7 +1421,7 @@ module modulator_tb;
 
       // stop whatever the reset values started, then the next iteration sets up again
       if (variant == 1) begin
-        wait_cycles(1500);
+        wait_cycles(1000);
       end
       drop_sources();
       stop_and_wait_idle();
@@ -1452,6 +1513,37 @@ module modulator_tb;
       check_register(target);
     end
 
+    // An access cut by presetn must still finish its handshake with no access behind it,
+    // so a read well after the reset takes the usual wait states.
+    for (int k = 0; k < 6; k++) begin
+      target = lane_register(k % 4, TABLE_BASE + 12'(4 * rng.range(0, 31)));
+      old_value = registers.shadow[target];
+      written = 32'(rng.next()) & register_mask(target);
+      completed = 0;
+      @(posedge pclk);
+      #(2.0);
+      offset = 10.0 * rng.range(2, 5) + 1.0 + 0.1 * rng.range(0, 40);
+      fork
+        begin
+          register_access(1, target, written, value, error, aborted, 1);
+          completed = !aborted;
+        end
+        begin
+          #(offset);
+          hold_apb_reset(rng.range(4, 5), 0.5 + 0.5 * rng.range(0, 10));
+        end
+      join
+      repeat (12) @(posedge pclk);
+      #(2.0);
+      apb_transfer(0, target, 0, first, error, aborted, 1);
+      if (error || (first != written && (completed || first != old_value))) begin
+        fail($sformatf("presetn at %0.1f ns into a write of %08h to %03h: reads %08h, was %08h", offset,
+                       written, target, first, old_value));
+      end
+      registers.shadow[target] = first;
+      lane_check[(target - 12'h400) / 12'h100].configure_table((target & 12'h07F) / 4, first);
+    end
+
     // presetn while frames run: the core side carries on
     fills_allowed = 1;
     geometry0 = random_geometry(3, 10);
@@ -1522,7 +1614,7 @@ module modulator_tb;
     @(posedge pclk);
     #(0.5);
     register_access(0, stream_register(0, SYMBOL_BITS), 0, value, error, aborted, 1);
-    wait_cycles(1500);
+    wait_cycles(1000);
     drop_sources();
     stop_and_wait_idle();
 
@@ -1583,9 +1675,13 @@ module modulator_tb;
     bit        aborted;
     bit [11:0] address;
     bit [11:0] holes[$];
+    bit [11:0] target;
+    int        boundary[9][4];
+    int        remaining;
     geometry_t geometry0;
     geometry_t geometry1;
     geometry_t illegal;
+    geometry_t limit[2];
 
     // reset values of every register
     check_register(ID_ADDRESS);
@@ -1690,6 +1786,26 @@ module modulator_tb;
       check_register(STATUS_ADDRESS);
       check_register(CTRL_ADDRESS);
     end
+
+    // pilot geometries at the 224-word limit, then one header word over it
+    boundary = '{'{212, 8, 3, 2}, '{33, 188, 62, 1}, '{52, 115, 2, 1}, '{40, 65, 9, 17}, '{143, 78, 49, 3},
+                 '{29, 98, 1, 1}, '{75, 147, 74, 2}, '{16, 55, 6, 17}, '{7, 55, 1, 3}};
+    for (int k = 0; k < 9; k++) begin
+      for (int s = 0; s < 2; s++) begin
+        limit[s] = make_geometry(2, boundary[(k + 4 * s) % 9][0], boundary[(k + 4 * s) % 9][1],
+                                 boundary[(k + 4 * s) % 9][2], boundary[(k + 4 * s) % 9][3]);
+        if (frame_words(limit[s]) != 224) begin
+          fail($sformatf("boundary geometry %0d is %0d words", (k + 4 * s) % 9, frame_words(limit[s])));
+        end
+        configure_stream(s, limit[s]);
+      end
+      check_register(STATUS_ADDRESS);
+      for (int s = 0; s < 2; s++) begin
+        limit[s].header_words++;
+        configure_stream(s, limit[s]);
+      end
+      check_register(STATUS_ADDRESS);
+    end
     configure_all(geometry0, geometry1, 1);
     random_taps();
 
@@ -1738,8 +1854,61 @@ module modulator_tb;
     write_expect(lane_register(3, TAP2), 32'h7, EXPECT_ACCEPT);
     check_register(lane_register(3, TAP2));
 
-    // counters clear on any write
-    clear_counters();
+    // a stop after a lone X frame sends a fill frame, so that every counter has counted
+    geometry0 = make_geometry(3, 1, 6, 2, 1);
+    geometry1 = make_geometry(1, 2, 5, 0, 1);
+    configure_stream(0, geometry0);
+    configure_stream(1, geometry1);
+    fills_allowed = 1;
+    queue_packets(0, (tracker[0].packets() % 2 == 0) ? 1 : 2, geometry0, 0);
+    queue_packets(1, (tracker[1].packets() % 2 == 0) ? 1 : 2, geometry1, 0);
+    enable_framing();
+    wait_cycles(200);
+    stop_and_wait_idle();
+    fills_allowed = 0;
+
+    // each counter clears alone, whatever the data
+    for (int s = 0; s < 2; s++) begin
+      if (tracker[s].frames == 0 || tracker[s].fills == 0 || tracker[s].padded == 0 || tracker[s].truncated == 0) begin
+        fail($sformatf("stream %0d: a counter is still 0 before the clears", s));
+      end
+      for (int c = 0; c < 4; c++) begin
+        write_register(stream_register(s, FRAMES + 12'(4 * c)), 32'(rng.next()));
+        check_register(stream_register(s, FRAMES + 12'(4 * c)));
+        check_register(stream_register(s, FRAMES + 12'(4 * ((c + 1) % 4))));
+      end
+    end
+    audit();
+
+    // A config write that meets the rise of STATUS.IDLE is taken or refused whole, so the
+    // read-back must agree with its response. Each write starts a little earlier before the
+    // outputs go quiet.
+    geometry0 = make_geometry(2, 2, 18, 0, 1);
+    geometry1 = make_geometry(4, 3, 17, 0, 1);
+    configure_stream(0, geometry0);
+    configure_stream(1, geometry1);
+    for (int k = 0; k < 6; k++) begin
+      queue_packets(0, 2, geometry0, 0);
+      queue_packets(1, 2, geometry1, 0);
+      enable_framing();
+      while (!(lane_check[0].busy() && lane_check[2].busy())) begin
+        @(posedge clk);
+      end
+      set_ctrl(0, registers.ctrl_swap);
+      do begin
+        @(posedge clk);
+        remaining = 0;
+        foreach (lane_check[l]) begin
+          if (lane_check[l].remaining() > remaining) begin
+            remaining = lane_check[l].remaining();
+          end
+        end
+      end while (remaining > 36 + 8 * k);
+      target = lane_register(k % 4, TABLE_BASE + 12'(4 * rng.range(0, 31)));
+      write_register(target, registers.shadow[target] ^ (32'(rng.range(1, 4095)) << 16));
+      check_register(target);
+      wait_status_idle();
+    end
     audit();
 
     // swapped carriers
@@ -1843,7 +2012,8 @@ module modulator_tb;
     registers = new(tracker[0], tracker[1], lane_check[0], lane_check[1], lane_check[2], lane_check[3]);
     core_reset_count = 0;
     core_reset_rise_time = 0;
-    pready_at_core_fall = 0;
+    apb_reset_rise_time = 0;
+    core_reset_fall_time = 0;
     last_quiet_cycle = 0;
     reset_settle = 0;
     ready_guard = 0;

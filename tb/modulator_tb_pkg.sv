@@ -208,6 +208,16 @@ package modulator_tb_pkg;
       clear_counts();
     endfunction
 
+    // Whole packets buffered
+    function int packets();
+      int count;
+      count = 0;
+      foreach (word_last[k]) begin
+        count += int'(word_last[k]);
+      end
+      return count;
+    endfunction
+
     function void clear_counts();
       frames = 0;
       fills = 0;
@@ -381,6 +391,17 @@ package modulator_tb_pkg;
       lane_model kept[$];
       bit        kept_fill[$];
       resolved = 0;
+
+      // one model
+      if (candidate.size() == 1 && !deciding) begin
+        candidate[0].step(expected_data, expected_valid);
+        if (candidate[0].symbol_now) begin
+          occupied++;
+        end
+        return (expected_data == data && expected_valid == valid) ? 1 : 0;
+      end
+
+      // data and fill candidates
       foreach (candidate[k]) begin
         bit [47:0] step_data;
         bit        step_valid;
