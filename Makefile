@@ -4,6 +4,7 @@ export PLATFORM_DIR
 
 include tools/tools.mk
 include tools/simulation.mk
+include tools/eco.mk
 
 PARTITIONS := lane framing
 LEVELS := $(PARTITIONS) modulator
@@ -251,13 +252,144 @@ four-state-case: tb/four_state_tb.sv tests/cases/lane_fifo_level_unreset.tcl
 	fi
 	grep -F "$(FOUR_STATE_CASE_MESSAGE)" $(FOUR_STATE_CASE)/run.log
 
+# TIMING ECO
+# The 1.125 GHz revision: one timing round on each level's routed database at the ECO period. It
+# writes build/LEVEL/eco, so the base revision's databases stay as they are, and its netlist is
+# proved equal to the base revision's routed netlist.
+.PHONY: $(addsuffix -eco,$(LEVELS))
+$(addsuffix -eco,$(LEVELS)): %-eco: $(BUILD)/%/eco/final.gds $(BUILD)/%/eco/equivalence/proved
+
+$(BUILD)/%/eco.hash: private STAGE_SETTINGS = $(ECO_CORE_PERIOD)
+$(BUILD)/%/eco.hash: $(BUILD)/%/final.odb $(flow_library) flow/steps/eco.tcl flow/%/setup.tcl flow/%/eco.tcl \
+		constraints/%/func.sdc FORCE
+	$(content_hash)
+
+# The top is timed with the partitions' views of the base revision, which hold only while the
+# partitions' rounds change nothing; its stage stops otherwise.
+$(BUILD)/modulator/eco.hash: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/eco/final.odb)
+
+$(BUILD)/modulator/eco/equivalence/proved: ECO_BLOCK_LIBRARIES = \
+	$(foreach block,$(PARTITIONS),$(realpath $(BUILD)/$(block)/abstract/$(block)_SS.lib))
+
+$(BUILD)/%/eco/final.def: $(BUILD)/%/eco/final.odb ;
+$(BUILD)/%/eco/final.v: $(BUILD)/%/eco/final.odb ;
+
+$(BUILD)/modulator/eco/final.gds: BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef)
+$(BUILD)/modulator/eco/final.gds: BLOCK_GDS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/eco/final.gds)
+$(BUILD)/modulator/eco/final.gds: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/eco/final.gds)
+
+$(BUILD)/%/eco/final.gds: $(BUILD)/%/eco/final.def flow/steps/merge_gds.py
+	$(PYTHON_EXE) flow/steps/merge_gds.py --def $< --top $* --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(KIT_LEFS) $(BLOCK_LEFS) --gds $(KIT_GDS) $(BLOCK_GDS) --allow-empty 'fakeregfile_.*' \
+	    --out $@ > $(@D)/merge_gds.log 2>&1 || (tail -20 $(@D)/merge_gds.log; exit 1)
+
+# HIERARCHY CHECKS
+# Every level's routed netlist and parasitics, read under the top with each partition copy at its
+# instance: flat timing and the clock tree from the top's clock pin, at each corner in a session
+# of its own. The SLVT share counts every copy, and the top's floorplan check holds its channels.
+# Like the netlist simulations, they start no layout.
+HIERARCHY_DIR := $(BUILD)/hierarchy
+HIERARCHY_CORNERS := SS FF
+HIERARCHY_NETLISTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)
+HIERARCHY_INPUTS := $(HIERARCHY_NETLISTS) $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.spef)
+HIERARCHY_ENV = LEVEL=modulator PARTITIONS="$(PARTITIONS)" PNR_THREADS=$(PNR_THREADS)
+
+.PHONY: hierarchy-checks flat-timing hierarchy-clocks vt-share
+hierarchy-checks: flat-timing hierarchy-clocks vt-share modulator-floorplan-check
+
+define corner_sessions
+	$(call require_netlists,$(HIERARCHY_INPUTS))
+	@mkdir -p $(HIERARCHY_DIR)
+	@status=0; for corner in $(HIERARCHY_CORNERS); do \
+	    $(HIERARCHY_ENV) CORNER=$$corner REPORT_DIR=$(HIERARCHY_DIR) \
+	    $(LAYOUT_SCRIPT) scripts/$(1).tcl > $(HIERARCHY_DIR)/$(1)_$$corner.log 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL|NOTE) |^Error" $(HIERARCHY_DIR)/$(1)_$$corner.log; \
+	done; exit $$status
+endef
+
+flat-timing: scripts/flat_timing.tcl scripts/hierarchy.tcl
+	$(call corner_sessions,flat_timing)
+
+hierarchy-clocks: scripts/hierarchy_clocks.tcl scripts/hierarchy.tcl
+	$(call corner_sessions,hierarchy_clocks)
+
+vt-share: scripts/vt_share.tcl
+	$(call require_netlists,$(HIERARCHY_NETLISTS))
+	@mkdir -p $(HIERARCHY_DIR)
+	@PARTITIONS="$(PARTITIONS)" tclsh scripts/vt_share.tcl > $(HIERARCHY_DIR)/vt_share.log 2>&1; \
+	status=$$?; cat $(HIERARCHY_DIR)/vt_share.log; exit $$status
+
+# Each case copies a routed result with one fault, or adds one constraint, and passes only when
+# its check fails with the expected message. They run at the slow corner alone.
+CASE_DIR := $(BUILD)/tests
+CASE_SESSION = $(HIERARCHY_ENV) CORNER=SS REPORT_DIR=$(CASE_DIR)/$(1)
+
+# The fourth argument names the variable that holds the expected message.
+define expect_failure
+	if $(1) > $(2) 2>&1; then echo "$(strip $(3))"; exit 1; fi
+	grep -F "$($(strip $(4)))" $(2)
+endef
+
+FLAT_TIMING_CASE_MESSAGE := FAIL  setup         func  SS setup WNS
+CLOCK_SPREAD_CASE_MESSAGE := FAIL  spread        SS
+CLOCK_SLEW_CASE_MESSAGE := pins over the clock-path transition limit; func SS
+VT_SHARE_CASE_MESSAGE := FAIL  SLVT is
+CHANNEL_CASE_MESSAGE := the channel between u_lane2 and u_lane3 is 12.94 um wide, over 12
+
+.PHONY: hierarchy-cases flat-timing-case clock-spread-case clock-slew-case vt-share-case channel-case
+hierarchy-cases: flat-timing-case clock-spread-case clock-slew-case vt-share-case channel-case
+
+flat-timing-case: scripts/flat_timing.tcl scripts/hierarchy.tcl tests/cases/flat_timing_fast_clock.tcl
+	$(call require_netlists,$(HIERARCHY_INPUTS))
+	mkdir -p $(CASE_DIR)/flat_timing_fast_clock
+	$(call expect_failure,$(call CASE_SESSION,flat_timing_fast_clock) \
+	    FLAT_TIMING_SETTINGS=tests/cases/flat_timing_fast_clock.tcl $(LAYOUT_SCRIPT) scripts/flat_timing.tcl,\
+	    $(CASE_DIR)/flat_timing_fast_clock/check.log,flat timing passed a core clock of 800 ps,\
+	    FLAT_TIMING_CASE_MESSAGE)
+
+clock-spread-case: scripts/hierarchy_clocks.tcl scripts/hierarchy.tcl tests/cases/lane_clock_root_resistive.tcl
+	$(call require_netlists,$(HIERARCHY_INPUTS))
+	mkdir -p $(CASE_DIR)/lane_clock_root_resistive
+	tclsh tests/cases/lane_clock_root_resistive.tcl $(BUILD)/lane/final.spef $(CASE_DIR)/lane_clock_root_resistive/lane.spef
+	$(call expect_failure,$(call CASE_SESSION,lane_clock_root_resistive) \
+	    PARASITICS_lane=$(CASE_DIR)/lane_clock_root_resistive/lane.spef $(LAYOUT_SCRIPT) scripts/hierarchy_clocks.tcl,\
+	    $(CASE_DIR)/lane_clock_root_resistive/check.log,the clock check passed lanes behind a resistive clock root,\
+	    CLOCK_SPREAD_CASE_MESSAGE)
+
+clock-slew-case: scripts/hierarchy_clocks.tcl scripts/hierarchy.tcl tests/cases/clock_slew_limit.sdc
+	$(call require_netlists,$(HIERARCHY_INPUTS))
+	mkdir -p $(CASE_DIR)/clock_slew_limit
+	$(call expect_failure,$(call CASE_SESSION,clock_slew_limit) \
+	    EXTRA_CONSTRAINTS=tests/cases/clock_slew_limit.sdc $(LAYOUT_SCRIPT) scripts/hierarchy_clocks.tcl,\
+	    $(CASE_DIR)/clock_slew_limit/check.log,the clock check passed a clock slew limit of 10 ps,\
+	    CLOCK_SLEW_CASE_MESSAGE)
+
+vt-share-case: scripts/vt_share.tcl tests/cases/lane_rvt_to_slvt.tcl
+	$(call require_netlists,$(HIERARCHY_NETLISTS))
+	mkdir -p $(CASE_DIR)/lane_rvt_to_slvt
+	tclsh tests/cases/lane_rvt_to_slvt.tcl $(BUILD)/lane/final.v $(CASE_DIR)/lane_rvt_to_slvt/lane.v
+	$(call expect_failure,PARTITIONS="$(PARTITIONS)" NETLIST_lane=$(CASE_DIR)/lane_rvt_to_slvt/lane.v \
+	    tclsh scripts/vt_share.tcl,$(CASE_DIR)/lane_rvt_to_slvt/check.log,the SLVT check passed lanes of SLVT only,\
+	    VT_SHARE_CASE_MESSAGE)
+
+channel-case: scripts/check_floorplan.tcl tests/cases/modulator_lane_moved_east.tcl
+	$(call require_netlists,$(BUILD)/modulator/floorplan.def $(BUILD)/modulator/place.def)
+	mkdir -p $(CASE_DIR)/modulator_lane_moved_east
+	tclsh tests/cases/modulator_lane_moved_east.tcl $(BUILD)/modulator/place.def \
+	    $(CASE_DIR)/modulator_lane_moved_east/place.def
+	$(call expect_failure,LEVEL=modulator FLOORPLAN_DEF=$(BUILD)/modulator/floorplan.def \
+	    PLACED_DEF=$(CASE_DIR)/modulator_lane_moved_east/place.def $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl,\
+	    $(CASE_DIR)/modulator_lane_moved_east/check.log,the floorplan check passed a channel of 12.9 um,\
+	    CHANNEL_CASE_MESSAGE)
+
 # SIGN-OFF
 # Every level from its sources to GDS, then one whole sign-off run at a time, partitions first,
 # since the top's run needs each partition's passing run on the same GDS. The project's own
-# floorplan checks follow. Each run writes to build/signoff/LEVEL, where the top finds its blocks'.
+# floorplan, netlist and hierarchy checks follow. Each run writes to build/signoff/LEVEL, where the
+# top finds its blocks'.
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 signoff: $(addprefix signoff-,$(LEVELS)) $(addsuffix -floorplan-check,$(LEVELS)) floorplan-check-case \
-	scan-shift scan-shift-case four-state four-state-case
+	scan-shift scan-shift-case four-state four-state-case hierarchy-checks hierarchy-cases
 
 signoff-lane: lane
 	signoff run signoff/lane.toml -j $(SIGNOFF_CORES)
@@ -281,7 +413,7 @@ signoff-lock:
 	signoff lock
 
 $(addprefix function-,$(LEVELS)): function-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff-ci/$*-function
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci/$*-function
 
 early-lane: $(BUILD)/lane/place.def
 early-framing: $(BUILD)/framing/synth.v

@@ -187,6 +187,72 @@ switch $level {
     }
 }
 
+# CHANNELS
+# Two partitions that face each other across open core, with no third between them, leave a
+# channel as wide as the gap between their facing edges.
+proc facing_gap {a b} {
+    set box_a [$a getBBox]
+    set box_b [$b getBBox]
+    if {min([$box_a yMax], [$box_b yMax]) > max([$box_a yMin], [$box_b yMin])} {
+        set low [expr {min([$box_a xMax], [$box_b xMax])}]
+        set high [expr {max([$box_a xMin], [$box_b xMin])}]
+        set strip [list $low [expr {max([$box_a yMin], [$box_b yMin])}] \
+            $high [expr {min([$box_a yMax], [$box_b yMax])}]]
+    } elseif {min([$box_a xMax], [$box_b xMax]) > max([$box_a xMin], [$box_b xMin])} {
+        set low [expr {min([$box_a yMax], [$box_b yMax])}]
+        set high [expr {max([$box_a yMin], [$box_b yMin])}]
+        set strip [list [expr {max([$box_a xMin], [$box_b xMin])}] $low \
+            [expr {min([$box_a xMax], [$box_b xMax])}] $high]
+    } else {
+        return ""
+    }
+    if {$high <= $low} {
+        return ""
+    }
+    lassign $strip x0 y0 x1 y1
+    foreach other $::macros {
+        if {$other eq $a || $other eq $b} {
+            continue
+        }
+        set box [$other getBBox]
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            return ""
+        }
+    }
+    return [microns [expr {$high - $low}]]
+}
+
+if {$level eq "modulator"} {
+    set channel_limit 12.0
+    set channels {}
+    foreach a $macros {
+        foreach b $macros {
+            if {[$a getName] >= [$b getName]} {
+                continue
+            }
+            set gap [facing_gap $a $b]
+            if {$gap ne ""} {
+                lappend channels [list $gap [$a getName] [$b getName]]
+            }
+        }
+    }
+    set wide 0
+    foreach channel [lsort -real -decreasing -index 0 $channels] {
+        lassign $channel gap a b
+        if {$gap > $channel_limit} {
+            fail channels [format "the channel between %s and %s is %.2f um wide, over %.0f" $a $b $gap $channel_limit]
+            incr wide
+        }
+    }
+    if {![llength $channels]} {
+        fail channels "no two partitions face each other"
+    } elseif {!$wide} {
+        lassign [lindex [lsort -real -decreasing -index 0 $channels] 0] gap a b
+        pass channels [format "%d channels between partitions, the widest %.2f um between %s and %s (at most %.0f)" \
+            [llength $channels] $gap $a $b $channel_limit]
+    }
+}
+
 # PIN SIDES
 proc pin_place {bterm} {
     set box [$bterm getBBox]

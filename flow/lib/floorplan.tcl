@@ -59,12 +59,119 @@ proc connect_supplies {} {
 
 # Partitions: M1 and M2 rails, M5 straps that also carry the supply pins and run on over the
 # register files, and vias from those straps down to the register files' M4 supply bars.
+set ::strap_width 0.12
+set ::strap_spacing 0.072
+set ::strap_pitch 5.4
+set ::strap_offset 1.5
+
+# Rows stop two microns short of a register file, and the regular pitch can leave the last five
+# microns of rail there without a strap. The cells at those row ends (the register file's clock
+# buffer and its input hold buffers) then drew their current along thin rails, and the pitch
+# could also leave a register file with a single strap of a net over it. So each side of a
+# register file gets a strap pair over the row ends beside it and one over its own edge, unless a
+# regular pair already lies within reach. Offsets are those of each pair's first strap centre.
+proc register_file_strap_offsets {} {
+    set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+    set pair [expr {2 * $::strap_width + $::strap_spacing}]
+    set reach 1.2
+    set clearance 0.2
+    set step 0.048
+
+    set core [[ord::get_db_block] getCoreArea]
+    set core_x [expr {double([$core xMin]) / $unit}]
+    set core_width [expr {double([$core dx]) / $unit}]
+    set taken {}
+    for {set left [expr {$core_x + $::strap_offset - $::strap_width / 2.0}]} \
+        {$left < $core_x + $core_width} {set left [expr {$left + $::strap_pitch}]} {
+        lappend taken [list $left [expr {$left + $pair}]]
+    }
+
+    # WINDOWS
+    # Each window is the span that a pair may take, and the side on which it is preferred.
+    set windows {}
+    foreach name [macro_instances fakeregfile_128x64] {
+        set box [[[ord::get_db_block] findInst $name] getBBox]
+        set west [expr {double([$box xMin]) / $unit}]
+        set east [expr {double([$box xMax]) / $unit}]
+        set south [expr {double([$box yMin]) / $unit}]
+        set north [expr {double([$box yMax]) / $unit}]
+        set row_end ""
+        set row_start ""
+        foreach row [[ord::get_db_block] getRows] {
+            set row_box [$row getBBox]
+            set row_south [expr {double([$row_box yMin]) / $unit}]
+            set row_north [expr {double([$row_box yMax]) / $unit}]
+            if {$row_north <= $south || $row_south >= $north} {
+                continue
+            }
+            set row_west [expr {double([$row_box xMin]) / $unit}]
+            set row_east [expr {double([$row_box xMax]) / $unit}]
+            if {$row_east <= $west && $west - $row_east < 4.0} {
+                set row_end $row_east
+            }
+            if {$row_west >= $east && $row_west - $east < 4.0} {
+                set row_start $row_west
+            }
+        }
+        if {$row_end ne ""} {
+            lappend windows [list [expr {$row_end - 0.1 - $reach}] [expr {$row_end - 0.1}] high]
+        }
+        if {$row_start ne ""} {
+            lappend windows [list [expr {$row_start + 0.1}] [expr {$row_start + 0.1 + $reach}] low]
+        }
+        lappend windows [list [expr {$west + 0.2}] [expr {$west + 0.2 + $reach}] low]
+        lappend windows [list [expr {$east - 0.2 - $reach}] [expr {$east - 0.2}] high]
+    }
+
+    # PAIRS
+    set offsets {}
+    foreach window $windows {
+        lassign $window low high preferred
+        set served 0
+        foreach span $taken {
+            set middle [expr {([lindex $span 0] + [lindex $span 1]) / 2.0}]
+            if {$middle >= $low && $middle <= $high} {
+                set served 1
+            }
+        }
+        if {$served} {
+            continue
+        }
+        set count [expr {int(($high - $low - $pair) / $step)}]
+        for {set index 0} {$index <= $count} {incr index} {
+            if {$preferred eq "low"} {
+                set left [expr {$low + $index * $step}]
+            } else {
+                set left [expr {$high - $pair - $index * $step}]
+            }
+            set right [expr {$left + $pair}]
+            set clear 1
+            foreach span $taken {
+                if {$left < [lindex $span 1] + $clearance && $right > [lindex $span 0] - $clearance} {
+                    set clear 0
+                }
+            }
+            if {$clear} {
+                lappend taken [list $left $right]
+                lappend offsets [format %.3f [expr {$left - $core_x + $::strap_width / 2.0}]]
+                break
+            }
+        }
+    }
+    return $offsets
+}
+
 proc partition_grid {} {
     connect_supplies
     define_pdn_grid -name core -voltage_domains CORE -pins M5
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+    add_pdn_stripe -grid core -layer M5 -width $::strap_width -spacing $::strap_spacing \
+        -pitch $::strap_pitch -offset $::strap_offset
+    foreach offset [register_file_strap_offsets] {
+        add_pdn_stripe -grid core -layer M5 -width $::strap_width -spacing $::strap_spacing \
+            -pitch $::strap_pitch -offset $offset -number_of_straps 1
+    }
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
 

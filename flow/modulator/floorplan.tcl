@@ -48,16 +48,65 @@ insert_taps 1.0 1.0
 # Rails on M1 and M2 and straps on M5 serve the top's own cells; M6 and M7 straps cross the
 # partitions and reach their M5 supply pins; M8 and M9 carry power, with the supply pins on M9.
 # The M6 to M7 and M8 to M9 vias get a wider cut pitch, as the default arrays break the deck's
-# via spacing there.
+# via spacing there. The partitions draw about 3 W/mm2, and at a 21.6 um pitch up to 4.5 mA ran
+# along M8 to each M9 crossing, so M8 and M9, which hold no signals, are laid at 10.8 um.
+
+# Sign-off draws each partition's current from the middle of its M5 supply pins, which run the
+# partition's full height, and the regular M6 pitch had left up to 2.7 um of 0.12 um pin between
+# that point and a strap. So a strap of each net crosses every partition within 0.35 um of its
+# middle height. The grid generator drops a strap that comes closer than about 0.2 um to one of
+# the other net, so added straps keep 0.216 um from their neighbours.
+set strap_distance [expr {0.288 + 0.216}]
+set taken {}
+for {set y 0.5} {$y < $height} {set y [expr {$y + 5.4}]} {
+    lappend taken [list VSS $y] [list VDD [expr {$y + 0.384}]]
+}
+set middle_straps {}
+foreach block [concat [macro_instances lane] [macro_instances framing]] {
+    set box [[[ord::get_db_block] findInst $block] getBBox]
+    set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+    foreach net {VSS VDD} side {-1 1} {
+        set served 0
+        foreach strap $taken {
+            if {[lindex $strap 0] eq $net && abs([lindex $strap 1] - $middle) <= 0.35} {
+                set served 1
+            }
+        }
+        for {set shift 0.0} {!$served && $shift <= 0.1} {set shift [expr {$shift + 0.008}]} {
+            foreach direction [list $side [expr {-$side}]] {
+                set y [expr {$middle + $direction * ($strap_distance / 2.0 + $shift)}]
+                set clear 1
+                foreach strap $taken {
+                    if {abs([lindex $strap 1] - $y) < $strap_distance - 1e-6} {
+                        set clear 0
+                    }
+                }
+                if {$clear && !$served} {
+                    lappend taken [list $net $y]
+                    lappend middle_straps $net [format %.3f $y]
+                    set served 1
+                }
+            }
+        }
+        if {!$served} {
+            error [format "no room for a %s strap within 0.35 um of the middle of %s" $net $block]
+        }
+    }
+}
+
 connect_supplies
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+foreach {net offset} $middle_straps {
+    add_pdn_stripe -grid core -layer M6 -nets $net -width 0.288 -pitch 5.4 -offset $offset -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

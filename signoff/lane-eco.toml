@@ -1,0 +1,72 @@
+include = "signoff/lane.limits.toml"
+design = "designs/lane.json"
+
+# The ECO stage writes its layout apart from the base revision's.
+[vars]
+layout = "build/lane/eco"
+
+[files]
+synth = "build/lane/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane/func.sdc"]
+vars = { core_period = "888.9" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after placement"
+
+# CORE CLOCK, 1.125 GHz
+# The setup uncertainty stays at the base revision's 27.8 ps, above 3% of 888.9 ps.
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.8889
+uncertainty_ns = [0.008, 0.0278]
+
+# PORT BUDGETS
+# Every port is registered inside: the partition keeps a quarter of the period, the top the rest.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+against = "mean"
+
+# FROZEN BASE
+# The start is the routed base before fill. Where the round changes nothing, the ECO layout is the
+# base's final layout itself, which cannot serve as its own start, and fill touches none of the
+# kinds kept.
+[frozen]
+start = "build/lane/route.def"
+keep = ["logic", "pins", "outline", "clock_tree"]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "reserved bits of the configuration read bus; the widest lane register ends at bit 27"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "reserved bits of the configuration write bus; table entries hold I in bits 11:0 and Q in bits 27:16"
+
+# POWER
+# The specification assumes 3 mW for each 128 x 64 register file, whose Liberty view has no power.
+[power]
+macro_mw.fakeregfile_128x64 = 3.0

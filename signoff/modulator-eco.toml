@@ -1,0 +1,124 @@
+include = "signoff/modulator.limits.toml"
+design = "designs/modulator.json"
+
+# The ECO stage writes its layout apart from the base revision's.
+[vars]
+layout = "build/modulator/eco"
+
+[files]
+synth = "build/modulator/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/modulator/func.sdc"]
+vars = { core_period = "888.9" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/modulator/shift.sdc"]
+
+# HARDENED PARTITIONS
+# The partitions' rounds changed no cell, so their base views time the top; the layouts are those
+# of the ECO stage.
+[[macro]]
+name = "lane"
+lef = "build/lane/abstract/lane.lef"
+lib = { slow = "build/lane/abstract/lane_SS.lib", typical = "build/lane/abstract/lane_TT.lib", fast = "build/lane/abstract/lane_FF.lib" }
+gds = "build/lane/eco/final.gds"
+
+[[macro]]
+name = "framing"
+lef = "build/framing/abstract/framing.lef"
+lib = { slow = "build/framing/abstract/framing_SS.lib", typical = "build/framing/abstract/framing_TT.lib", fast = "build/framing/abstract/framing_FF.lib" }
+gds = "build/framing/eco/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out[38]", "scan_out[39]", "scan_out[40]", "scan_out[41]"]
+stage = "layout"
+reason = "the top's own scan flops are swapped in after the floorplan and stitched into four chains after placement"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset: asserted at once, released through two-flop synchronizers in clk and, for the bridge's view of the core, in pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset: asserted at once, released through two-flop synchronizers in pclk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift every scan flop takes SI, and the reset synchronizers, which have no scan twin, stay out of the chains"
+
+# APB BRIDGE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request"]
+reason = "four-phase request from the APB side, held high until the core side acknowledges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_core.acknowledge", "u_bridge_core.engaged", "u_bridge_core.running"]
+reason = "acknowledge and the core side's handshake and reset status, as levels back to the APB side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_address", "u_apb_bridge.request_write", "u_apb_bridge.request_wdata"]
+reason = "held stable while the request is high; the core side captures them behind the clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.response_rdata", "u_register_file.response_error"]
+reason = "held until the next response; the APB side takes them only once the synchronized acknowledge is high"
+
+# LANE READ DATA
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.cfg_rdata[28]", "u_lane*.cfg_rdata[29]", "u_lane*.cfg_rdata[30]", "u_lane*.cfg_rdata[31]"]
+reason = "the lane ties read-data bits 31 to 28 to 0 with no register behind them, so its timing view gives these pins no arc"
+
+# CORE CLOCK, 1.125 GHz
+# The setup uncertainty stays at the base revision's 27.8 ps, above 3% of 888.9 ps.
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.8889
+uncertainty_ns = [0.008, 0.0278]
+
+# FROZEN BASE
+# The start is the routed base before fill. Where the round changes nothing, the ECO layout is the
+# base's final layout itself, which cannot serve as its own start, and fill touches none of the
+# kinds kept.
+[frozen]
+start = "build/modulator/route.def"
+keep = ["logic", "pins", "outline", "clock_tree"]
+
+# PORT BUDGETS
+# The scan ports, idle in func, get the share of the data ports of their clock, and in shift every
+# port gets half the period. Every input is driven and every output loaded alike.
+[[timing.port]]
+name = ["scan_in[41]", "scan_out[41]"]
+modes = ["func"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
