@@ -413,7 +413,7 @@ signoff-lock:
 	signoff lock
 
 $(addprefix function-,$(LEVELS)): function-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci/$*-function
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci/$*-function
 
 early-lane: $(BUILD)/lane/place.def
 early-framing: $(BUILD)/framing/synth.v

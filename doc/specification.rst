@@ -367,3 +367,10 @@ Vt: flops and clock buffers are LVT, logic RVT where slack allows. The requireme
 
 Measured size: the lane synthesizes to 12,308 cells at ``SPAN`` = 10, the framing partition to 10,368 and the top's own logic to 1,324, against the plan's estimates of 26,000, 19,000 and 9,000.
 No function was added or removed to approach the estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit "Make the shaper's adder signs elaboration constants", after the first full pass through routing and sign-off at every level, the trial ECO round and coverage at every level.
+A change of the RTL after it needs a reason from a report, a review finding or a failing test, and is recorded in runs/.
+At freeze the die is 359.86 x 133.92 um (48,192 um2, 2.7:1), with the core filled to 54.1% by the partitions and the top's own cells; the lane partitions are at 57.0% and the framing partition at 55.0% after routing.

@@ -88,3 +88,33 @@ A short record of each decision is in the file named in the last column.
      - 0
      - 488 (own cells)
      - first-route.rst
+   * - grid fix
+     - framing, lane, modulator
+     - sign-off groups
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - grid-and-hierarchy.rst
+   * - trial ECO at 888.9 ps
+     - lane, framing, modulator
+     - ECO stage
+     - lane +7.5, framing +20.6, top +128.9 (888.9)
+     - 0
+     - lane +6.0, framing +4.5, top +5.4
+     - 0
+     - 0
+     - unchanged (0 instances)
+     - trial-eco.rst
+   * - final pass
+     - lane
+     - sign-off PASS
+     - +16.8 (888.9: +8.2 by the ECO stage)
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 2,268
+     - final-signoff.rst
