@@ -388,7 +388,7 @@ channel-case: scripts/check_floorplan.tcl tests/cases/modulator_lane_moved_east.
 # floorplan, netlist and hierarchy checks follow. Each run writes to build/signoff/LEVEL, where the
 # top finds its blocks'.
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
-signoff: $(addprefix signoff-,$(LEVELS)) $(addsuffix -floorplan-check,$(LEVELS)) floorplan-check-case \
+signoff: $(addprefix signoff-,$(LEVELS)) signoff-eco $(addsuffix -floorplan-check,$(LEVELS)) floorplan-check-case \
 	scan-shift scan-shift-case four-state four-state-case hierarchy-checks hierarchy-cases
 
 signoff-lane: lane
@@ -399,6 +399,19 @@ signoff-framing: framing signoff-lane
 
 signoff-modulator: modulator signoff-framing
 	signoff run signoff/modulator.toml -j $(SIGNOFF_CORES)
+
+# The ECO revision's runs follow the base revision's, one at a time, with the same order.
+.PHONY: signoff-eco $(addsuffix -eco,$(addprefix signoff-,$(LEVELS)))
+signoff-eco: $(addsuffix -eco,$(addprefix signoff-,$(LEVELS)))
+
+signoff-lane-eco: lane-eco signoff-modulator
+	signoff run signoff/lane-eco.toml -j $(SIGNOFF_CORES)
+
+signoff-framing-eco: framing-eco signoff-lane-eco
+	signoff run signoff/framing-eco.toml -j $(SIGNOFF_CORES)
+
+signoff-modulator-eco: modulator-eco signoff-framing-eco
+	signoff run signoff/modulator-eco.toml -j $(SIGNOFF_CORES)
 
 # CONTINUOUS INTEGRATION
 # Every step runs, even after one fails, and the target fails if any did. Only the lane is placed;
