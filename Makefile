@@ -416,7 +416,7 @@ signoff-modulator-eco: modulator-eco signoff-framing-eco
 # CONTINUOUS INTEGRATION
 # Every step runs, even after one fails, and the target fails if any did. Only the lane is placed;
 # the other levels' early sign-off takes their synthesized netlists.
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 8
 CI_STEPS := signoff-lock $(addprefix function-,$(LEVELS)) lane-place lane-checks lane-equivalence \
 	$(addprefix early-,$(LEVELS)) lane-floorplan-check floorplan-check-case
 

@@ -1,4 +1,20 @@
 name,figure,value
+framing,bench_cycles,22890
+framing,bench_symbols_per_cycle,1
+framing,bench_workload_end_ns,17080.1
+framing,bench_workload_start_ns,9605.9
+framing,cell_area_um2,1819.09
+framing,core_area_um2,5399.03
+framing,die_area_um2,5399.03
+framing,excepted_endpoints,0
+framing,exceptions,2
+framing,hold_slack_ns,0.004461
+framing,period_ns,0.9259
+framing,power_mw,40.896
+framing,setup_slack_ns,0.029886
+framing,synth_cells,10364
+framing,timed_endpoints,11662
+framing,wire_length_um,66426.5
 lane,bench_cycles,22890
 lane,bench_symbols_per_cycle,1
 lane,bench_workload_end_ns,17080.1
