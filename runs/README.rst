@@ -118,3 +118,23 @@ A short record of each decision is in the file named in the last column.
      - 0
      - 2,268
      - final-signoff.rst
+   * - final pass
+     - framing
+     - sign-off PASS
+     - +29.9 (888.9: +14.9 by the ECO stage)
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 1,819
+     - final-signoff.rst
+   * - final pass
+     - modulator
+     - sign-off PASS
+     - +147.5 (888.9: +106.9 by the ECO stage)
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 483 (own cells)
+     - final-signoff.rst

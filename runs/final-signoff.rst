@@ -4,13 +4,14 @@ Sign-off of the base revision at RTL freeze
 After the grid fix, every level was built with ``make lane framing modulator`` and run through the whole sign-off with ``--record``, partitions first, on the layouts of commit "Add the partition grid fix, the hierarchy checks, the trial ECO stage, and mutants in CI" (RTL at freeze).
 The recorded figures are in runs/signoff.csv.
 
-Partitions
-----------
-
-Both partitions passed every check that applies to them::
+All three levels passed every check that applies to them, and the top's ``levels`` check found each partition's passing run on the same GDS and RTL::
 
     SIGNOFF PASS lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
     SIGNOFF PASS framing: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS modulator: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Partitions
+----------
 
 .. list-table::
    :header-rows: 1
@@ -54,3 +55,22 @@ Mutants, coverage and gate-level simulation ran the top's twelve bench runs thro
 
 The lane's setup slack fell from +28.9 ps in the first pass to +16.8 ps after the grid fix rebuilt its layout; the paths were not compared, so the cause is not known. It still meets 888.9 ps by the ECO stage's timing (+8.2 ps).
 Hold at FF is thin at both partitions.
+
+Top
+---
+
+The top's run took 822 s. Lines from its report::
+
+    PASS  slack        42 of 42 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        2 of 2 items passed
+    figures: ... bench_symbols_per_cycle=1 ... power_mw=150.73 period_ns=0.9259 setup_slack_ns=0.14747 hold_slack_ns=0.005422 ... lane_rate_gbaud=1.08
+
+The top's slack is timed with the partitions' Liberty views; flat timing across the hierarchy is the project's own check (runs/grid-and-hierarchy.rst), which passed at SS and FF in both modes on the same layouts.
+
+Not run
+-------
+
+The ECO revision's whole sign-off (``signoff/lane-eco.toml``, ``framing-eco.toml``, ``modulator-eco.toml``) was not run on these layouts; on the first layouts only its slack, clocks, electrical, frozen and equivalence checks ran, and passed (runs/trial-eco.rst).
+``make signoff`` as one command was not run end to end; its parts (the three sign-off runs above, ``make hierarchy-checks``, the scan shift, four-state and floorplan checks with their cases) were run one by one on the same layouts.

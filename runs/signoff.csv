@@ -31,3 +31,21 @@ lane,setup_slack_ns,0.016763
 lane,synth_cells,12306
 lane,timed_endpoints,12284
 lane,wire_length_um,70654.3
+modulator,bench_cycles,22890
+modulator,bench_symbols_per_cycle,1
+modulator,bench_workload_end_ns,17080.1
+modulator,bench_workload_start_ns,9605.9
+modulator,cell_area_um2,483.079
+modulator,core_area_um2,48191.9
+modulator,die_area_um2,48191.9
+modulator,excepted_endpoints,344
+modulator,exceptions,16
+modulator,hold_slack_ns,0.005422
+modulator,lane_rate_gbaud,1.08003
+modulator,max_delays_ns,10.9259
+modulator,period_ns,0.9259
+modulator,power_mw,150.726
+modulator,setup_slack_ns,0.147469
+modulator,synth_cells,1319
+modulator,timed_endpoints,3630
+modulator,wire_length_um,69808
