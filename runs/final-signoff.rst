@@ -72,5 +72,10 @@ The top's slack is timed with the partitions' Liberty views; flat timing across 
 Not run
 -------
 
-The ECO revision's whole sign-off (``signoff/lane-eco.toml``, ``framing-eco.toml``, ``modulator-eco.toml``) was not run on these layouts; on the first layouts only its slack, clocks, electrical, frozen and equivalence checks ran, and passed (runs/trial-eco.rst).
+The ECO revision's whole sign-off was started on the lane only. It passed slack, clocks, frozen, equiv, rtl, bench, routing, lvs and the other checks it reached at 0.8889 ns, and failed ``power`` and ``ir`` because the configuration ran the workload at the base period::
+
+    FAIL  power        2 of 3 items passed
+            fail period/clk: the workload test=workload,seed=1 runs clk at 0.926 ns, and the mode func signs it off at 0.8889 ns; pass the bench that period in power.workload
+
+The ECO configurations now pass the bench 0.8889 ns in ``[power] workload``; their whole runs (lane, framing and top) are still to be made, so the ECO revision is not signed off.
 ``make signoff`` as one command was not run end to end; its parts (the three sign-off runs above, ``make hierarchy-checks``, the scan shift, four-state and floorplan checks with their cases) were run one by one on the same layouts.

@@ -59,3 +59,7 @@ keep = ["logic", "pins", "outline", "clock_tree"]
 # The specification assumes 3 mW for each 128 x 64 register file, whose Liberty view has no power.
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
+# The workload runs at the ECO revision's period, over its sustained window.
+workload = "test=workload,seed=1 +period_ns=0.8889"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -122,3 +122,10 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# POWER
+# The workload runs at the ECO revision's period, over its sustained window.
+[power]
+workload = "test=workload,seed=1 +period_ns=0.8889"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
