@@ -77,5 +77,5 @@ The ECO revision's whole sign-off was started on the lane only. It passed slack,
     FAIL  power        2 of 3 items passed
             fail period/clk: the workload test=workload,seed=1 runs clk at 0.926 ns, and the mode func signs it off at 0.8889 ns; pass the bench that period in power.workload
 
-The ECO configurations now pass the bench 0.8889 ns in ``[power] workload``; their whole runs (lane, framing and top) are still to be made, so the ECO revision is not signed off.
+The ECO configurations now pass the bench 0.8889 ns in ``[power] workload``, and the lane's ``--only power,ir`` run then passed both. The whole runs of the three ECO configurations are still to be made, so the ECO revision is not signed off.
 ``make signoff`` as one command was not run end to end; its parts (the three sign-off runs above, ``make hierarchy-checks``, the scan shift, four-state and floorplan checks with their cases) were run one by one on the same layouts.
