@@ -180,7 +180,8 @@ Widths, spacings between the two nets and pitches are in um.
 Sign-off's static IR analysis of the top feeds each net at its ideal voltage over all 33 of its M9 pin shapes, since the top's sign-off configuration names no other feed points (note of the ``ir`` check in the top's sign-off report).
 The chip's grid must therefore reach every M9 strap of both nets along its length, through bumps or its own grid over the block.
 The block's 2.5% a rail is counted from those straps, and the chip's own drop up to them is not part of it.
-The drops of the top and of a partition add, so the limit is shared out as 1.75% to the top and 0.75% to each partition (Kirriemuir-MOD specification, Physical plan).
+The drops of the top and of a partition add, so the limit is shared out as 2.0% to the top and 0.5% to each partition (Kirriemuir-MOD specification, Physical plan).
+Release 1.0 was signed off against an earlier split of 1.75% and 0.75%, and its figures below meet both.
 
 The figures below rest on the typical-only register-file model and are estimates.
 The analysis runs at the typical corner (0.70 V) with the power of the sustained workload at each revision's period.
@@ -195,19 +196,19 @@ The analysis runs at the typical corner (0.70 V) with the power of the sustained
      - VDD, VSS at 888.8 ps
      - Power at 888.8 ps
    * - ``modulator`` (top)
-     - 1.75%
+     - 2.0%
      - 1.435%, 1.619%
      - 150.3 mW for the whole block
      - 1.478%, 1.672%
      - 155.2 mW for the whole block
    * - ``lane``
-     - 0.75%
+     - 0.5%
      - 0.382%, 0.385%
      - 27.0 mW a copy
      - 0.392%, 0.396%
      - 27.9 mW a copy
    * - ``framing``
-     - 0.75%
+     - 0.5%
      - 0.382%, 0.385%
      - 40.9 mW
      - 0.393%, 0.396%

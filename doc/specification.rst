@@ -360,7 +360,8 @@ Clocking:
 Power:
 
 * Partitions have M1 and M2 rails and M5 straps, with supply pins on M5. The top adds M6 and M7 straps and carries power on M8 and M9, with supply pins on M9.
-* The 2.5% static IR limit is shared out as 1.75% to the top and 0.75% to each partition, per rail, with 3 mW for each macro.
+* The 2.5% static IR limit is shared out as 2.0% to the top and 0.5% to each partition, per rail, with 3 mW for each macro.
+  The split was 1.75% and 0.75% up to release 1.0, and moved for the 1.2 GHz grade, whose higher power raises the top's drop while the partitions stay near 0.4%.
 * Sign-off's power and IR analysis charges each register file 8.9 mW: the 5.9 mW that its typical Liberty view gives at the workload (5.8 mW internal, 0.13 mW leakage) plus the 3 mW that the requirements assume.
   The view's internal power is no measured figure of a real memory, so we keep both rather than choose one, and every IR and power figure is an estimate that bounds the assumed 3 mW from above.
 

@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 38000                      # twice the planned 19,000
 
 [limits]
-ir_drop_pct = 0.75                 # the partition's share of 2.5% per rail
+ir_drop_pct = 0.5                  # the partition's share of 2.5% per rail; the top has 2.0%
 
 [routing]
 top_layer = "M5"

@@ -38,6 +38,7 @@ against = "mean"
 # The specification assumes 3 mW for each 128 x 64 register file. Sign-off adds it to the 5.9 mW
 # that the register file's typical Liberty view gives at the workload, so power and IR drop charge
 # each register file 8.9 mW, which bounds the assumed 3 mW from above.
+# Static IR drop is held to the partition's 0.5% of the 2.5% per rail; the top has 2.0%.
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
 # The workload run prints the window in which all four lanes stream without a pause.

@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 18000                      # twice the top's own planned 9,000
 
 [limits]
-ir_drop_pct = 1.75                 # the top's share of 2.5% per rail
+ir_drop_pct = 2.0                  # the top's share of 2.5% per rail; each partition has 0.5%
 
 [routing]
 top_layer = "M7"

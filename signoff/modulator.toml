@@ -123,6 +123,7 @@ text = ["access_address[6:5] != '0"]
 reason = "the register file sends the framing partition only word offsets 0 to 31, so a read never has address bits 6 and 5 set"
 
 # POWER
+# Static IR drop is held to the top's 2.0% of the 2.5% per rail; each partition has 0.5%.
 # The workload run prints the window in which all four lanes stream without a pause.
 [power]
 from_ns = "workload_start_ns"
