@@ -1,21 +1,74 @@
 # TIMING ECO
-# The round of the ECO revision on a routed level, in build/LEVEL/eco.
-$(BUILD)/%/eco/final.odb: $(BUILD)/%/eco.hash
-	$(call layout_stage,eco)
+# The rounds of the ECO revisions on a routed level, in build/LEVEL/REVISION: eco at 888.8 ps and
+# the 1.2 GHz grade, 1200, at 833.3 ps.
+define eco_round
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	echo "LEVEL=$* REVISION=$(1) $(LAYPNR) -exit flow/steps/eco.tcl"; \
+	LEVEL=$* REVISION=$(1) PNR_THREADS=$(PNR_THREADS) REPAIR_CORE_PERIOD=$(2) \
+	$(LAYPNR) -exit flow/steps/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }; \
+	echo "eco $$(($$(date +%s) - start)) s" > $(@D)/eco.time
+endef
 
-# The ECO netlist is proved equal to the base revision's routed netlist, register by register and
+$(BUILD)/%/eco/final.odb: $(BUILD)/%/eco.hash
+	$(call eco_round,eco,$(ECO_CORE_PERIOD))
+
+$(BUILD)/%/1200/final.odb: $(BUILD)/%/1200.hash
+	$(call eco_round,1200,$(GRADE_CORE_PERIOD))
+
+# Views of a partition's ECO layout, one session for each corner, as for the base revision.
+$(BUILD)/%/1200/abstract/views.done: $(BUILD)/%/1200/abstract.hash
+	mkdir -p $(@D)
+	for corner in SS TT FF; do \
+	  LEVEL=$* CORNER=$$corner LAYOUT_DIR=$(BUILD)/$*/1200 CORE_PERIOD=$(GRADE_CORE_PERIOD) PNR_THREADS=$(PNR_THREADS) \
+	  $(LAYPNR) -exit flow/steps/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 || { tail -30 $(@D)/abstract_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/$*/1200/final.v $(@D)/$*.v
+	cp $(BUILD)/$*/1200/final.sdc $(@D)/$*.sdc
+	sha256sum $(@D)/*.lef $(@D)/*.lib $(@D)/*.spef $(@D)/$*.v $(@D)/$*.sdc > $@
+
+# An ECO netlist is proved equal to the base revision's routed netlist, register by register and
 # with no input held, so that scan is compared too. Macros and partitions are compared at their
 # pins. The checker refuses links and inputs in its own folder, so it runs in the real folder with
 # its inputs one folder below.
-$(BUILD)/%/eco/equivalence/proved: $(BUILD)/%/eco/final.v $(BUILD)/%/final.v
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp $(BUILD)/$*/final.v $(@D)/base.v
-	cp $(BUILD)/$*/eco/final.v $(@D)/eco.v
-	cd $$(realpath $(BUILD)/$*/eco) && $(EQCHECK) equivalence/base.v equivalence/eco.v --top $* \
-	    $(addprefix --lib ,$(EQUIVALENCE_LIBRARIES) $(ECO_BLOCK_LIBRARIES)) --paired \
-	    $(addprefix --clock ,$(call design_clocks,$*)) --threads $(PNR_THREADS) --wall 600 \
+define eco_equivalence
+$(BUILD)/%/$(1)/equivalence/proved: $(BUILD)/%/$(1)/final.v $(BUILD)/%/final.v
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	cp $(BUILD)/$$*/final.v $$(@D)/base.v
+	cp $(BUILD)/$$*/$(1)/final.v $$(@D)/eco.v
+	cd $$$$(realpath $(BUILD)/$$*/$(1)) && $(EQCHECK) equivalence/base.v equivalence/eco.v --top $$* \
+	    $$(addprefix --lib ,$$(EQUIVALENCE_LIBRARIES) $$(ECO_BLOCK_LIBRARIES)) --paired \
+	    $$(addprefix --clock ,$$(call design_clocks,$$*)) --threads $(PNR_THREADS) --wall 600 \
 	    --report equivalence/report.json --log equivalence/eqcheck.log > equivalence/run.log 2>&1 \
 	    || (tail -5 equivalence/run.log; exit 1)
-	grep -E "^(EQUIVALENT|NOT-EQUIVALENT)" $(@D)/run.log
-	touch $@
+	grep -E "^(EQUIVALENT|NOT-EQUIVALENT)" $$(@D)/run.log
+	$$(call complete_proof,$$(@D)/report.json)
+	touch $$@
+endef
+$(foreach revision,eco 1200,$(eval $(call eco_equivalence,$(revision))))
+
+# A proof is complete when the solver compared every compare point and found no difference, so
+# that no point was left to simulation or undecided.
+define complete_proof
+	python3 -c "import json, sys; c = json.load(open('$(1)'))['comparison']; \
+	    done = c['sat_result'] == 'UNSAT' and c['compare_points_compared'] == c['compare_points_comparable'] > 0; \
+	    print('proof: %d of %d compare points, %s' % (c['compare_points_compared'], c['compare_points_comparable'], c['sat_result'])); \
+	    sys.exit(0 if done else 1)"
+endef
+
+# The grade's lane netlist with one AND gate made an OR gate, which the proof must refuse.
+ECO_EQUIVALENCE_CASE := $(BUILD)/tests/netlist_gate_changed
+
+.PHONY: eco-equivalence-case
+eco-equivalence-case: tests/cases/netlist_gate_changed.tcl
+	@test -f $(BUILD)/lane/1200/final.v || { echo "$(BUILD)/lane/1200/final.v is missing: make lane-1200"; exit 1; }
+	rm -rf $(ECO_EQUIVALENCE_CASE)
+	mkdir -p $(ECO_EQUIVALENCE_CASE)/equivalence
+	cp $(BUILD)/lane/final.v $(ECO_EQUIVALENCE_CASE)/equivalence/base.v
+	tclsh tests/cases/netlist_gate_changed.tcl $(BUILD)/lane/1200/final.v $(ECO_EQUIVALENCE_CASE)/equivalence/eco.v
+	cd $$(realpath $(ECO_EQUIVALENCE_CASE)) && if $(EQCHECK) equivalence/base.v equivalence/eco.v --top lane \
+	    $(addprefix --lib ,$(EQUIVALENCE_LIBRARIES)) --paired --clock clk --threads $(PNR_THREADS) --wall 600 \
+	    --report equivalence/report.json --log equivalence/eqcheck.log > equivalence/run.log 2>&1; then \
+	    echo "the proof passed a lane netlist with an AND gate made an OR gate"; exit 1; fi
+	grep -E "^NOT-EQUIVALENT" $(ECO_EQUIVALENCE_CASE)/equivalence/run.log
