@@ -7,6 +7,9 @@ export PLATFORM_DIR
 ECO_CORE_PERIOD := 888.8
 SYNTH_CORE_PERIOD := $(ECO_CORE_PERIOD)
 
+# The 1.2 GHz grade, reached by a timing ECO on the routed base revision.
+GRADE_CORE_PERIOD := 833.3
+
 include tools/tools.mk
 include tools/simulation.mk
 include tools/eco.mk
@@ -175,6 +178,10 @@ ifeq ($(REVISION),eco)
 LAYOUT_DIR = $(BUILD)/$(1)/eco
 REVISION_SUFFIX := -eco
 REVISION_PERIOD := $(ECO_CORE_PERIOD)
+else ifeq ($(REVISION),1200)
+LAYOUT_DIR = $(BUILD)/$(1)/1200
+REVISION_SUFFIX := -1200
+REVISION_PERIOD := $(GRADE_CORE_PERIOD)
 else
 LAYOUT_DIR = $(BUILD)/$(1)
 REVISION_SUFFIX :=
@@ -269,35 +276,59 @@ four-state-case: tb/four_state_tb.sv tests/cases/lane_fifo_level_unreset.tcl
 	grep -F "$(FOUR_STATE_CASE_MESSAGE)" $(FOUR_STATE_CASE)/run.log
 
 # TIMING ECO
-# The 1.125 GHz revision: one timing round on each level's routed database at the ECO period. It
-# writes build/LEVEL/eco, so the base revision's databases stay as they are, and its netlist is
-# proved equal to the base revision's routed netlist.
-.PHONY: $(addsuffix -eco,$(LEVELS))
-$(addsuffix -eco,$(LEVELS)): %-eco: $(BUILD)/%/eco/final.gds $(BUILD)/%/eco/equivalence/proved
+# The 1.125 GHz revision (eco) and the 1.2 GHz grade (1200): one timing round on each level's routed
+# database at the revision's period. A round writes build/LEVEL/REVISION, so the base revision's
+# databases stay as they are, and its netlist is proved equal to the base revision's routed netlist.
+ECO_REVISIONS := eco 1200
+ECO_PERIOD.eco := $(ECO_CORE_PERIOD)
+ECO_PERIOD.1200 := $(GRADE_CORE_PERIOD)
 
-$(BUILD)/%/eco.hash: private STAGE_SETTINGS = $(ECO_CORE_PERIOD)
-$(BUILD)/%/eco.hash: $(BUILD)/%/final.odb $(flow_library) flow/steps/eco.tcl flow/%/setup.tcl flow/%/eco.tcl \
-		constraints/%/func.sdc FORCE
+define eco_rules
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(BUILD)/$(1)/$(2)/final.gds $(BUILD)/$(1)/$(2)/equivalence/proved
+
+$(BUILD)/$(1)/$(2).hash: private STAGE_SETTINGS = $(ECO_PERIOD.$(2))
+$(BUILD)/$(1)/$(2).hash: $(BUILD)/$(1)/final.odb $(flow_library) flow/steps/eco.tcl flow/steps/eco_repair.tcl \
+		flow/$(1)/setup.tcl flow/$(1)/$(if $(filter eco,$(2)),eco,eco_$(2)).tcl constraints/$(1)/func.sdc \
+		$(wildcard constraints/$(1)/func_$(2).sdc) FORCE
+	$$(content_hash)
+
+$(BUILD)/$(1)/$(2)/final.def: $(BUILD)/$(1)/$(2)/final.odb ;
+$(BUILD)/$(1)/$(2)/final.v: $(BUILD)/$(1)/$(2)/final.odb ;
+$(BUILD)/$(1)/$(2)/final.sdc: $(BUILD)/$(1)/$(2)/final.odb ;
+
+$(BUILD)/$(1)/$(2)/final.gds: $(BUILD)/$(1)/$(2)/final.def flow/steps/merge_gds.py
+	$$(PYTHON_EXE) flow/steps/merge_gds.py --def $$< --top $(1) --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $$(KIT_LEFS) $$(BLOCK_LEFS) --gds $$(KIT_GDS) $$(BLOCK_GDS) --allow-empty 'fakeregfile_.*' \
+	    --out $$@ > $$(@D)/merge_gds.log 2>&1 || (tail -20 $$(@D)/merge_gds.log; exit 1)
+endef
+$(foreach revision,$(ECO_REVISIONS),$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level),$(revision)))))
+
+# A partition's views of the grade, for the top's round.
+$(addsuffix -1200-views,$(PARTITIONS)): %-1200-views: $(BUILD)/%/1200/abstract/views.done
+
+$(BUILD)/%/1200/abstract.hash: private STAGE_SETTINGS = $(GRADE_CORE_PERIOD)
+$(BUILD)/%/1200/abstract.hash: $(BUILD)/%/1200/final.odb $(BUILD)/%/1200/final.v $(BUILD)/%/1200/final.sdc \
+		flow/lib/design.tcl flow/steps/abstract.tcl flow/%/setup.tcl constraints/%/func.sdc FORCE
 	$(content_hash)
 
-# The top is timed with the partitions' views of the base revision, which hold only while the
-# partitions' rounds change nothing; its stage stops otherwise.
+# The top's round waits for the partitions' rounds of its revision, and in the grade for their
+# views, which time it wherever a partition changed.
 $(BUILD)/modulator/eco.hash: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/eco/final.odb)
+$(BUILD)/modulator/1200.hash: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/1200/final.odb \
+	$(BUILD)/$(block)/1200/abstract/views.done)
 
 $(BUILD)/modulator/eco/equivalence/proved: ECO_BLOCK_LIBRARIES = \
 	$(foreach block,$(PARTITIONS),$(realpath $(BUILD)/$(block)/abstract/$(block)_SS.lib))
-
-$(BUILD)/%/eco/final.def: $(BUILD)/%/eco/final.odb ;
-$(BUILD)/%/eco/final.v: $(BUILD)/%/eco/final.odb ;
+$(BUILD)/modulator/1200/equivalence/proved: ECO_BLOCK_LIBRARIES = \
+	$(foreach block,$(PARTITIONS),$(realpath $(BUILD)/$(block)/1200/abstract/$(block)_SS.lib))
 
 $(BUILD)/modulator/eco/final.gds: BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef)
 $(BUILD)/modulator/eco/final.gds: BLOCK_GDS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/eco/final.gds)
 $(BUILD)/modulator/eco/final.gds: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/eco/final.gds)
-
-$(BUILD)/%/eco/final.gds: $(BUILD)/%/eco/final.def flow/steps/merge_gds.py
-	$(PYTHON_EXE) flow/steps/merge_gds.py --def $< --top $* --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --lef $(KIT_LEFS) $(BLOCK_LEFS) --gds $(KIT_GDS) $(BLOCK_GDS) --allow-empty 'fakeregfile_.*' \
-	    --out $@ > $(@D)/merge_gds.log 2>&1 || (tail -20 $(@D)/merge_gds.log; exit 1)
+$(BUILD)/modulator/1200/final.gds: BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/1200/abstract/$(block).lef)
+$(BUILD)/modulator/1200/final.gds: BLOCK_GDS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/1200/final.gds)
+$(BUILD)/modulator/1200/final.gds: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/1200/final.gds)
 
 # HIERARCHY CHECKS
 # Every level's routed netlist and parasitics, read under the top with each partition copy at its
@@ -311,14 +342,14 @@ HIERARCHY_INPUTS := $(HIERARCHY_NETLISTS) $(foreach level,$(LEVELS),$(call LAYOU
 HIERARCHY_ENV = LEVEL=modulator PARTITIONS="$(PARTITIONS)" PNR_THREADS=$(PNR_THREADS) REVISION=$(REVISION) \
 	CORE_PERIOD=$(REVISION_PERIOD)
 
-.PHONY: hierarchy-checks flat-timing hierarchy-clocks vt-share
-hierarchy-checks: flat-timing hierarchy-clocks vt-share modulator-floorplan-check
+.PHONY: hierarchy-checks flat-timing hierarchy-clocks vt-share boundary-arrivals
+hierarchy-checks: flat-timing hierarchy-clocks vt-share boundary-arrivals modulator-floorplan-check
 
 define corner_sessions
 	$(call require_netlists,$(HIERARCHY_INPUTS))
 	@mkdir -p $(HIERARCHY_DIR)
 	@status=0; for corner in $(HIERARCHY_CORNERS); do \
-	    $(HIERARCHY_ENV) CORNER=$$corner REPORT_DIR=$(HIERARCHY_DIR) \
+	    $(HIERARCHY_ENV) $(2) CORNER=$$corner REPORT_DIR=$(HIERARCHY_DIR) \
 	    $(LAYOUT_SCRIPT) scripts/$(1).tcl > $(HIERARCHY_DIR)/$(1)_$$corner.log 2>&1 || status=1; \
 	    grep -E "^(PASS|FAIL|NOTE) |^Error" $(HIERARCHY_DIR)/$(1)_$$corner.log; \
 	done; exit $$status
@@ -329,6 +360,13 @@ flat-timing: scripts/flat_timing.tcl scripts/hierarchy.tcl
 
 hierarchy-clocks: scripts/hierarchy_clocks.tcl scripts/hierarchy.tcl
 	$(call corner_sessions,hierarchy_clocks)
+
+# The lane's input hold budgets of the revision, in percent of its period: none up to the 1.125 GHz
+# revision, and in the grade those of the lane's grade constraints.
+BOUNDARY_BUDGETS.1200 := word 4.2 config 2.4
+
+boundary-arrivals: scripts/boundary_arrivals.tcl scripts/hierarchy.tcl
+	$(call corner_sessions,boundary_arrivals,BOUNDARY_BUDGETS="$(BOUNDARY_BUDGETS.$(REVISION))")
 
 vt-share: scripts/vt_share.tcl
 	$(call require_netlists,$(HIERARCHY_NETLISTS))
@@ -353,8 +391,10 @@ CLOCK_SLEW_CASE_MESSAGE := pins over the clock-path transition limit; func SS
 VT_SHARE_CASE_MESSAGE := FAIL  SLVT is
 CHANNEL_CASE_MESSAGE := the channel between u_lane2 and u_lane3 is 12.94 um wide, over 12
 
-.PHONY: hierarchy-cases flat-timing-case clock-spread-case clock-slew-case vt-share-case channel-case
-hierarchy-cases: flat-timing-case clock-spread-case clock-slew-case vt-share-case channel-case
+BOUNDARY_CASE_MESSAGE := FAIL  arrival       SS u_lane0   word
+
+.PHONY: hierarchy-cases flat-timing-case clock-spread-case clock-slew-case vt-share-case channel-case boundary-case
+hierarchy-cases: flat-timing-case clock-spread-case clock-slew-case vt-share-case channel-case boundary-case
 
 flat-timing-case: scripts/flat_timing.tcl scripts/hierarchy.tcl tests/cases/flat_timing_fast_clock.tcl
 	$(call require_netlists,$(HIERARCHY_INPUTS))
@@ -389,6 +429,14 @@ vt-share-case: scripts/vt_share.tcl tests/cases/lane_rvt_to_slvt.tcl
 	    tclsh scripts/vt_share.tcl,$(CASE_DIR)/lane_rvt_to_slvt/check.log,the SLVT check passed lanes of SLVT only,\
 	    VT_SHARE_CASE_MESSAGE)
 
+# A lane word budget of 20% of the period, which no crossbar register reaches.
+boundary-case: scripts/boundary_arrivals.tcl scripts/hierarchy.tcl
+	$(call require_netlists,$(HIERARCHY_INPUTS))
+	mkdir -p $(CASE_DIR)/boundary_word_budget
+	$(call expect_failure,$(call CASE_SESSION,boundary_word_budget) BOUNDARY_BUDGETS="word 20.0" \
+	    $(LAYOUT_SCRIPT) scripts/boundary_arrivals.tcl,$(CASE_DIR)/boundary_word_budget/check.log,\
+	    the boundary check passed a lane word budget of 20% of the period,BOUNDARY_CASE_MESSAGE)
+
 channel-case: scripts/check_floorplan.tcl tests/cases/modulator_lane_moved_east.tcl
 	$(call require_netlists,$(BUILD)/modulator/floorplan.def $(BUILD)/modulator/place.def)
 	mkdir -p $(CASE_DIR)/modulator_lane_moved_east
@@ -407,11 +455,12 @@ channel-case: scripts/check_floorplan.tcl tests/cases/modulator_lane_moved_east.
 # finds its blocks'. Every step runs, even after one fails, and the summary gives each step's wall
 # time. SIGNOFF_FLAGS passes --record or --release to every sign-off run.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := $(LEVELS) $(addsuffix -eco,$(LEVELS)) \
+SIGNOFF_STEPS := $(LEVELS) $(addsuffix -eco,$(LEVELS)) $(addsuffix -1200,$(LEVELS)) eco-cap-case eco-equivalence-case \
 	$(addprefix signoff-,$(LEVELS)) $(addsuffix -eco,$(addprefix signoff-,$(LEVELS))) \
+	$(addsuffix -1200,$(addprefix signoff-,$(LEVELS))) \
 	$(addsuffix -floorplan-check,$(LEVELS)) floorplan-check-case \
 	scan-shift scan-shift-case four-state four-state-case hierarchy-checks hierarchy-cases \
-	eco-scan-shift eco-four-state eco-hierarchy-checks
+	eco-scan-shift eco-four-state eco-hierarchy-checks 1200-scan-shift 1200-four-state 1200-hierarchy-checks
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 signoff:
@@ -424,10 +473,34 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: %
 $(addsuffix -eco,$(addprefix signoff-,$(LEVELS))): signoff-%-eco: %-eco
 	signoff run signoff/$*-eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# The netlist simulations and hierarchy checks on the ECO revision's layouts, at its period.
-.PHONY: eco-scan-shift eco-four-state eco-hierarchy-checks
+.PHONY: $(addsuffix -1200,$(addprefix signoff-,$(LEVELS)))
+$(addsuffix -1200,$(addprefix signoff-,$(LEVELS))): signoff-%-1200: %-1200
+	signoff run signoff/$*-1200.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The netlist simulations and hierarchy checks on each ECO revision's layouts, at its period.
+.PHONY: eco-scan-shift eco-four-state eco-hierarchy-checks 1200-scan-shift 1200-four-state 1200-hierarchy-checks
 eco-scan-shift eco-four-state eco-hierarchy-checks: eco-%:
-	$(MAKE) --no-print-directory REVISION=eco $(if $(filter hierarchy-checks,$*),flat-timing hierarchy-clocks vt-share,$*)
+	$(MAKE) --no-print-directory REVISION=eco $(if $(filter hierarchy-checks,$*),$(REVISION_CHECKS),$*)
+
+1200-scan-shift 1200-four-state 1200-hierarchy-checks: 1200-%:
+	$(MAKE) --no-print-directory REVISION=1200 $(if $(filter hierarchy-checks,$*),$(REVISION_CHECKS),$*)
+
+REVISION_CHECKS := flat-timing hierarchy-clocks vt-share boundary-arrivals
+
+# A round whose changes pass the 4% cap stops before it writes a database.
+ECO_CAP_CASE := $(BUILD)/tests/eco_round_over_cap
+ECO_CAP_CASE_MESSAGE := over the 4% cap
+
+.PHONY: eco-cap-case
+eco-cap-case: tests/cases/eco_round_over_cap.tcl flow/steps/eco.tcl flow/steps/eco_repair.tcl
+	$(call require_netlists,$(BUILD)/lane/final.odb)
+	rm -rf $(ECO_CAP_CASE)
+	mkdir -p $(ECO_CAP_CASE)
+	$(call expect_failure,LEVEL=lane REVISION=1200 ECO_ROUND_SCRIPT=tests/cases/eco_round_over_cap.tcl \
+	    ECO_DIR=$(ECO_CAP_CASE) PNR_THREADS=$(PNR_THREADS) REPAIR_CORE_PERIOD=$(GRADE_CORE_PERIOD) \
+	    $(LAYOUT_SCRIPT) flow/steps/eco.tcl,$(ECO_CAP_CASE)/eco.log,the ECO stage passed a round over the cap,\
+	    ECO_CAP_CASE_MESSAGE)
+	@test ! -e $(ECO_CAP_CASE)/final.odb || { echo "the round over the cap wrote a database"; exit 1; }
 
 # Runs each step in its own make, goes on after a failure, and prints and keeps a summary.
 define run_steps

@@ -19,6 +19,7 @@ SUPPLY_LAYER.modulator := M9
 handoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory REVISION=base handoff-revision
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory REVISION=eco handoff-revision
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory REVISION=1200 handoff-revision
 
 handoff-views: $(HANDOFF_LOG_DIR)/modulator.views
 
@@ -40,8 +41,8 @@ endef
 
 HANDOFF_SCRIPTS := flow/handoff.mk flow/steps/handoff.tcl flow/lib/design.tcl
 
-ifeq ($(REVISION),eco)
-handoff_inputs = $(addprefix $(BUILD)/$(1)/eco/final.,odb v sdc gds) $(HANDOFF_SCRIPTS) flow/$(1)/setup.tcl \
+ifneq ($(REVISION),base)
+handoff_inputs = $(addprefix $(BUILD)/$(1)/$(REVISION)/final.,odb v sdc gds) $(HANDOFF_SCRIPTS) flow/$(1)/setup.tcl \
 	$(wildcard constraints/$(1)/*.sdc)
 else
 handoff_inputs = $(BUILD)/$(1)/abstract/views.done $(BUILD)/$(1)/final.gds flow/handoff.mk
@@ -75,14 +76,14 @@ endef
 # driving cells lose the slow library's name, as in the top's files, and the header its list.
 plain_sdc = sed -e '/^\# \(generated-by\|libraries\):/d' -e 's/ -library [^ ]*//' $(1) > $(2)
 
-# The base revision hands over the partitions' views that the top was built on. The ECO round
-# changed no partition cell, yet its views are made again from the ECO databases at the ECO period.
-ifeq ($(REVISION),eco)
+# The base revision hands over the partitions' views that the top was built on. An ECO revision's
+# views are made again from its ECO databases at its period, whether or not its round changed cells.
+ifneq ($(REVISION),base)
 $(HANDOFF_LOG_DIR)/%.views: $(HANDOFF_LOG_DIR)/%.inputs
 	$(call handoff_views,$(HANDOFF_REVISION_DIR)/$*,$*,)
-	cp $(BUILD)/$*/eco/final.v $(HANDOFF_REVISION_DIR)/$*/$*.v
-	$(call plain_sdc,$(BUILD)/$*/eco/final.sdc,$(HANDOFF_REVISION_DIR)/$*/$*.sdc)
-	cp $(BUILD)/$*/eco/final.gds $(HANDOFF_REVISION_DIR)/$*/$*.gds
+	cp $(BUILD)/$*/$(REVISION)/final.v $(HANDOFF_REVISION_DIR)/$*/$*.v
+	$(call plain_sdc,$(BUILD)/$*/$(REVISION)/final.sdc,$(HANDOFF_REVISION_DIR)/$*/$*.sdc)
+	cp $(BUILD)/$*/$(REVISION)/final.gds $(HANDOFF_REVISION_DIR)/$*/$*.gds
 	touch $@
 else
 $(HANDOFF_LOG_DIR)/%.views: $(HANDOFF_LOG_DIR)/%.inputs

@@ -15,24 +15,24 @@ proc fail {check text} {
     incr ::faults
 }
 
-# A level's final netlist or parasitics, of the base revision or, with REVISION=eco, of the ECO
-# revision; NETLIST_LEVEL or PARASITICS_LEVEL in the environment names another file in their place.
+# A level's final netlist or parasitics, of the base revision or, with REVISION=eco or 1200, of that
+# ECO revision; NETLIST_LEVEL or PARASITICS_LEVEL in the environment names another file in their place.
 proc level_file {level kind} {
     set variable [string toupper $kind]_$level
     if {[info exists ::env($variable)]} {
         return $::env($variable)
     }
     set layout build/$level
-    if {[info exists ::env(REVISION)] && $::env(REVISION) eq "eco"} {
-        set layout build/$level/eco
+    if {[info exists ::env(REVISION)] && $::env(REVISION) ne "base"} {
+        set layout build/$level/$::env(REVISION)
     }
     return $layout/final.[dict get {netlist v parasitics spef} $kind]
 }
 
 # REVISION
 set ::revision base
-if {[info exists ::env(REVISION)] && $::env(REVISION) eq "eco"} {
-    set ::revision eco
+if {[info exists ::env(REVISION)]} {
+    set ::revision $::env(REVISION)
 }
 # The revision's period is set before any settings file, which may set another, and before the
 # constraints, which take 925.9 ps where none is set.

@@ -1,9 +1,9 @@
-# A damaged copy of the netlist can be given in place of the level's own. With REVISION=eco the
-# ECO stage's netlists are read, against the chain lengths that the base revision's flow reported.
+# A damaged copy of the netlist can be given in place of the level's own. With REVISION=eco or 1200
+# that ECO round's netlists are read, against the chain lengths that the base revision's flow reported.
 lassign $argv level build table netlist
 set layout ""
-if {[info exists ::env(REVISION)] && $::env(REVISION) eq "eco"} {
-    set layout /eco
+if {[info exists ::env(REVISION)] && $::env(REVISION) ne "base"} {
+    set layout /$::env(REVISION)
 }
 if {$netlist eq ""} {
     set netlist $build/$level$layout/final.v

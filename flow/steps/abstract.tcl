@@ -34,10 +34,15 @@ proc clip_obstructions {file} {
     close $channel
 }
 
+# The base revision's layout, or with LAYOUT_DIR that of an ECO revision, timed at its period
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : $::build_dir}]
+if {[info exists ::env(CORE_PERIOD)]} {
+    set ::core_period $::env(CORE_PERIOD)
+}
 set corner $::env(CORNER)
-set view_dir $::build_dir/abstract
+set view_dir $layout_dir/abstract
 read_kit_liberty $corner
-read_db $::build_dir/final.odb
+read_db $layout_dir/final.odb
 
 # PARASITICS
 # The kit has one set of extraction rules, so every corner's file holds the same wires.

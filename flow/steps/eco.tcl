@@ -4,8 +4,23 @@ source flow/lib/checks.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set_thread_count $::env(PNR_THREADS)
 
-set eco_dir $::build_dir/eco
+# REVISION
+# eco is the 1.125 GHz revision and 1200 the 1.2 GHz grade. Each writes build/LEVEL/REVISION with
+# its own round script, and the grade reads its own constraints where the level has them.
+set revision $::env(REVISION)
+set eco_dir $::build_dir/$revision
+set round_script flow/$::env(LEVEL)/[expr {$revision eq "eco" ? "eco.tcl" : "eco_$revision.tcl"}]
+
+# A test case may give its own round script and output folder.
+if {[info exists ::env(ECO_ROUND_SCRIPT)]} {
+    set round_script $::env(ECO_ROUND_SCRIPT)
+}
+if {[info exists ::env(ECO_DIR)]} {
+    set eco_dir $::env(ECO_DIR)
+}
 file mkdir $eco_dir
+set func_constraints [expr {[file exists constraints/$::env(LEVEL)/func_$revision.sdc] ? "func_$revision" : "func"}]
+source flow/steps/eco_repair.tcl
 
 # Master and place of every cell that a netlist holds, taps and fillers aside
 proc cell_states {} {
@@ -20,29 +35,55 @@ proc cell_states {} {
     return $states
 }
 
+# Signal nets of every cell, so that the nets that a removed cell joined are routed again
+proc cell_nets {} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict lappend nets [$inst getName] [$net getName]
+            }
+        }
+    }
+    return $nets
+}
+
 # PARTITIONS
-# A top is timed with its partitions' views of the base revision, which hold only while the
-# partitions' own rounds changed nothing.
+# A top is timed with the views of each partition's round of the same revision where that round
+# changed cells, and with the base revision's views where it changed none.
+set view_dirs [dict create]
 foreach block $::hardened_blocks {
-    set channel [open build/$block/eco/eco_changes.rpt]
+    set channel [open build/$block/$revision/eco_changes.rpt]
     set summary [gets $channel]
     close $channel
-    if {![regexp {\mchanged 0\M} $summary]} {
-        error "the $block round changed cells, so the top needs that partition's ECO views"
+    if {[regexp {\mchanged 0\M} $summary]} {
+        dict set view_dirs $block build/$block/abstract
+    } else {
+        dict set view_dirs $block build/$block/$revision/abstract
     }
+    puts "eco: $block timed with [dict get $view_dirs $block]"
 }
 
 # ROUTED BASE
 # The base revision's database and parasitics, timed at the ECO revision's period with the base
 # revision's uncertainty and derates.
+set blocks $::hardened_blocks
+set ::hardened_blocks {}
 read_kit_liberty {SS FF}
+set ::hardened_blocks $blocks
+foreach block $::hardened_blocks {
+    foreach corner {SS FF} {
+        read_liberty -corner $corner [dict get $view_dirs $block]/${block}_$corner.lib
+    }
+}
 read_db $::build_dir/final.odb
 foreach corner {SS FF} {
     read_spef -corner $corner $::build_dir/final.spef
 }
 set ::clock_tree_built 1
 set ::core_period $::env(REPAIR_CORE_PERIOD)
-read_constraints func
+read_constraints $func_constraints
 set_dont_use $::dont_use_cells
 
 set slack_report $eco_dir/eco_slack.rpt
@@ -50,6 +91,8 @@ file delete $slack_report
 report_corner_slack $slack_report before
 report_vt_share $eco_dir/base_vt.rpt
 set base_cells [cell_states]
+set base_nets [cell_nets]
+report_worst_paths $eco_dir/paths_before.rpt
 set setup_slack [worst_slack_ps max]
 set hold_slack [worst_slack_ps min]
 
@@ -80,7 +123,7 @@ if {!$repaired} {
         }
     }
 
-    source flow/$::env(LEVEL)/eco.tcl
+    source $round_script
 
     # LEGALIZATION
     # Cells that the round left as they were are locked, so that only new and resized cells move.
@@ -112,6 +155,7 @@ if {!$repaired} {
 set eco_cells [cell_states]
 set added {}
 set removed {}
+set swapped {}
 set resized {}
 set moved {}
 dict for {name state} $eco_cells {
@@ -120,7 +164,10 @@ dict for {name state} $eco_cells {
         continue
     }
     set before [dict get $base_cells $name]
-    if {[lindex $state 0] ne [lindex $before 0]} {
+    if {[lindex $state 0] ne [lindex $before 0] && [lrange $state 1 end] eq [lrange $before 1 end]
+        && [master_footprint [lindex $state 0]] eq [master_footprint [lindex $before 0]]} {
+        lappend swapped $name
+    } elseif {[lindex $state 0] ne [lindex $before 0]} {
         lappend resized $name
     } elseif {[lrange $state 1 end] ne [lrange $before 1 end]} {
         lappend moved $name
@@ -131,19 +178,22 @@ dict for {name state} $base_cells {
         lappend removed $name
     }
 }
-set changed [expr {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved]}]
+set changed [expr {[llength $added] + [llength $removed] + [llength $swapped] + [llength $resized] + [llength $moved]}]
 set cell_count [dict size $base_cells]
 set change_share [expr {100.0 * $changed / $cell_count}]
 
 set channel [open $eco_dir/eco_changes.rpt w]
-puts $channel [format "instances %d changed %d (%.2f%%) added %d removed %d resized %d moved %d" \
+puts $channel [format "instances %d changed %d (%.2f%%) added %d removed %d swapped %d resized %d moved %d" \
                    $cell_count $changed $change_share [llength $added] [llength $removed] \
-                   [llength $resized] [llength $moved]]
+                   [llength $swapped] [llength $resized] [llength $moved]]
 foreach name $added {
     puts $channel "added   $name [lindex [dict get $eco_cells $name] 0]"
 }
 foreach name $removed {
     puts $channel "removed $name [lindex [dict get $base_cells $name] 0]"
+}
+foreach name $swapped {
+    puts $channel "swapped $name [lindex [dict get $base_cells $name] 0] [lindex [dict get $eco_cells $name] 0]"
 }
 foreach name $resized {
     puts $channel "resized $name [lindex [dict get $base_cells $name] 0] [lindex [dict get $eco_cells $name] 0]"
@@ -166,17 +216,26 @@ if {$slvt > 28.0} {
 }
 
 # ROUTING
-# Only the nets on new, resized or moved cells lose their wires and are routed again.
-if {$changed} {
-    set touched [dict create]
-    foreach name [concat $added $resized $moved] {
-        foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
+# Only the nets on new, resized or moved cells, and those that a removed cell joined, lose their
+# wires and are routed again. A threshold swap keeps the cell's footprint and pins, and its wires.
+set touched [dict create]
+foreach name [concat $added $resized $moved] {
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
         }
     }
+}
+foreach name $removed {
+    foreach net_name [dict get $base_nets $name] {
+        set net [[ord::get_db_block] findNet $net_name]
+        if {$net ne "NULL"} {
+            dict set touched $net_name $net
+        }
+    }
+}
+if {[dict size $touched]} {
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -200,6 +259,8 @@ if {$changed} {
         error "the ECO route is not clean; see $violation_report"
     }
 
+}
+if {$changed} {
     # FILL
     filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
     global_connect
@@ -216,7 +277,8 @@ if {$wiring_faults} {
 }
 
 # OUTPUTS
-save_stage eco/final
+write_db $eco_dir/final.odb
+write_def $eco_dir/final.def
 write_verilog -remove_cells [physical_masters] $eco_dir/final.v
 
 # EXTRACTION
@@ -225,11 +287,12 @@ write_spef $eco_dir/final.spef
 foreach corner {SS FF} {
     read_spef -corner $corner $eco_dir/final.spef
 }
-read_constraints func
+read_constraints $func_constraints
 
 # REPORTS
 write_sdc $eco_dir/final.sdc
 report_corner_slack $slack_report after
+report_worst_paths $eco_dir/paths_after.rpt
 report_stage_timing $eco_dir/final_timing.rpt
 report_clock_tree $eco_dir/final_clock_tree.rpt {SS FF}
 foreach clock [all_clocks] {
