@@ -156,3 +156,28 @@ Bench runs are named by their ``+test`` plusarg.
      - minor
      - None needed, as nothing is violated. The worst hold paths at FF of every level and revision are recorded, and the ECO record says whether the round keeps them.
      - ``slack`` at FF in every sign-off run (runs/end-to-end-signoff.rst)
+   * - 29
+     - At the 1.2 GHz grade the lane's input ports lose a quarter of the 55.5 ps cut, so ``cfg_addr[1]`` and several ``in_data`` bits miss the lane's own budget by up to 5.7 ps, while flat timing, which has no partition budget, shows nothing there. Each of those inputs carries 90 to 140 ps of hold padding at SS, added against a lane input hold budget of 0.
+     - serious
+     - The grade's lane constraints give the lane word and configuration inputs hold budgets of 4.2% and 2.4% of the period (35.0 and 20.0 ps) in func, and the same in ps in shift. They come from the earliest arrival that flat timing measures at FF (49.4 and 31.8 ps after the lane's mean register arrival) less 10 ps. The lane's round takes out the padding that this frees on every failing input (28 cells).
+     - ``slack`` of lane-1200 on every ``in_data`` and ``cfg`` bit; ``boundary-arrivals`` at SS and FF on the grade's layouts, with ``boundary-case``; flat hold of the crossbar group in the grade's timing by group
+   * - 30
+     - The plan gave two IR splits, 1.75% and 0.75% in its documents and 2.0% and 0.5% in the locked limits; at 833.3 ps the top is expected near 1.76%, over the old share.
+     - minor
+     - The locked split of 2.0% to the top and 0.5% to each partition is copied unchanged, and the specification, the integration notes and the configurations' comments give it. Release 1.0's figures meet it.
+     - ``ir`` in all nine sign-off configurations
+   * - 31
+     - No ECO round had changed an instance, so its sizing, threshold swaps, buffering, incremental routing, its stop at the 4% cap and the proof of a changed netlist had never run.
+     - serious
+     - The grade's rounds are their first use, and each is recorded with its changed instances against the cap. A round over the cap stops before it writes a database, and the proof of each changed netlist must compare every compare point.
+     - ``eco-cap-case`` (600 swaps in the lane stop the stage), ``eco-equivalence-case`` (an AND gate made an OR gate is refused), the grade's proofs (runs/speed-grade-1200.rst)
+   * - 32
+     - Hold at FF stands at +5.8 to +8.4 ps, on scan stitches and on inputs with a minimum input delay of 0, and upsizing and threshold swaps in a round move hold.
+     - minor
+     - Every round writes its worst setup paths at SS and its worst hold paths at SS and FF before and after the round (``paths_before.rpt``, ``paths_after.rpt``), and repairs hold after its swaps.
+     - the grade's record (runs/speed-grade-1200.rst), ``slack`` at FF in every sign-off run
+   * - 33
+     - The top's ECO round stopped when a partition's round changed cells, because it had no partition views of that revision.
+     - serious
+     - The grade writes each partition's views from its ECO layout, one corner a session, and the top's round reads them wherever that partition's round changed cells; the top's grade configuration names them.
+     - modulator-1200 sign-off; the top's round log names the views it read

@@ -480,7 +480,7 @@ The following figures therefore rest on the typical-only model and are estimates
 Views and revisions
 -------------------
 
-``make handoff`` builds both revisions' views into build/handoff/base and build/handoff/eco.
+``make handoff`` builds the views of every revision into build/handoff/base, build/handoff/eco and build/handoff/1200.
 
 .. list-table::
    :header-rows: 1
@@ -515,9 +515,15 @@ Views and revisions
      - 888.8 ps (1.125 GHz)
      - a timing ECO round on the routed base
      - build/handoff/eco
+   * - 1200
+     - 833.3 ps (1.2 GHz)
+     - a second timing ECO round on the routed base
+     - build/handoff/1200
 
 The ECO round sizes cells, swaps threshold voltages and adds buffers, with the clock nets left as they are, and stops if more than 4% of a level's instances would change.
 It adds no flops, and its sign-off holds the logic, pins, outline and clock tree to the routed base, so the outline, pins, supply pins, scan chains and clock roots above hold for both revisions.
 Only the core clock's period and the port budgets that scale with it differ.
-At 888.8 ps the round changed no instance at any level, so the two revisions share one layout (runs/eco-revision.rst).
+At 888.8 ps the round changed no instance at any level, so those two revisions share one layout (runs/eco-revision.rst).
+The 1.2 GHz grade's round swapped cells to SLVT and took hold padding out of some lane inputs, in the lane and the framing partition only, so its partition views differ from the base revision's in timing but not in pins (runs/speed-grade-1200.rst).
+The grade's port budgets are the same shares of 833.3 ps: frame inputs and outputs 416.7 ps, DAC outputs 333.3 ps, APB unchanged.
 The sign-off state of each revision is kept in the README and under runs/.

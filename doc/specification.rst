@@ -4,6 +4,7 @@ Kirriemuir-MOD specification
 Kirriemuir-MOD is the dual-polarization downlink modulator of a high-rate Earth-observation transmitter.
 It takes two 64-bit AXI4-Stream frame streams from the mass-memory controller, builds physical-layer frames from them, and shapes four sample streams at one symbol per cycle: two carriers, each on polarizations X and Y.
 We close it in ASAP7 at 1.08 GHz (0.9259 ns) and take it to 1.125 GHz (888.8 ps, 1.12511 GHz) by timing ECO, so every lane runs at 1.08 GBd in the base revision and 1.125 GBd in the ECO revision.
+A faster speed grade of the same logic, 1.2 GHz (833.3 ps, 1.20005 GHz, revision ``1200``), is reached by a second timing ECO on the same routed databases (see Speed grade at 1.2 GHz).
 
 The ports and registers, with the outcome wherever requests meet, are in the interface document (Kirriemuir-MOD interface).
 This document gives the function, the numbers that verification needs, and the physical plan.
@@ -59,7 +60,7 @@ Clocks and resets
      - Mode shift
      - Domain
    * - ``clk``
-     - 0.9259 ns (ECO revision 0.8888 ns)
+     - 0.9259 ns (ECO revision 0.8888 ns, grade 1200 0.8333 ns)
      - 10 ns
      - all of ``lane`` and ``framing``, the core side of the top
    * - ``pclk``
@@ -371,10 +372,25 @@ Test:
 * Chains stay inside one partition copy and one clock domain and hold at most 1,000 flops: 8 chains a lane, 6 in the framing partition, 3 ``clk`` chains and 1 ``pclk`` chain in the top. The reset synchronizers' flops are not on a chain.
 * Clock gates are ``ICGx1`` with ``test_mode`` as their test enable.
 
-Vt: flops and clock buffers are LVT, logic RVT where slack allows. The requirement allows 28% SLVT; the base revision keeps each level at or below 24%, which leaves the ECO four points of swaps.
+Vt: flops and clock buffers are LVT, logic RVT where slack allows. The requirement allows 28% SLVT; the base revision keeps each level at or below 24%, which leaves the ECO rounds four points of swaps.
 
 Measured size: the planned cells in the level table are the synthesized counts at ``SPAN`` = 10.
 Scan, the clock trees and repair bring the routed instances to 13,510 in a lane, 12,134 in the framing partition and 4,267 in the top (the ECO stage's counts, taps and fillers aside).
+
+Speed grade at 1.2 GHz
+----------------------
+
+The grade ``1200`` runs the same netlist function at 833.3 ps, 1.2 GBd a lane.
+It is made by one timing round on each level's routed database of the base revision, under the rules of the late change: the function, the floorplan, the grid, the partition pins and the clock tree's structure stay as they are, a round changes at most 4% of the instances of each partition and of the top's own, and it adds no flop.
+Lane and framing go first, each to its own sign-off and to views written from its ECO layout, one corner a session; the top's round is timed with those views.
+Each round's netlist is proved equal to the base revision's routed netlist with every compare point decided.
+
+Targets are those of the other revisions at 833.3 ps: setup at SS with 27.8 ps of uncertainty (more than 3% of the period, which the locked clock entry binds), hold at SS and FF with 8 ps, the port budgets as the same percentages of the period with APB unchanged, insertion at most 595 ps and skew at most 100 ps across the hierarchy, SLVT at most 28% of the cells, and static IR within the split of the Physical plan at the grade's workload power.
+The grade's configurations hold ``period_ns`` at most 0.8333 at every level and ``lane_rate_gbaud`` at least 1.2 at the top.
+
+The lane's inputs from the crossbar and the register file carry hold budgets in the grade, in place of 0: 4.2% of the period (35.0 ps) on ``in_valid`` and ``in_data``, and 2.4% (20.0 ps) on the ``cfg`` inputs, in func and, in ps, in shift.
+We set them from the earliest arrival that flat timing of release 1.0 gives at FF, 49.4 ps and 31.8 ps after the lane's mean register arrival, less 10 ps for the grade's rounds.
+The top must keep its earliest arrival at those pins at or above the budgets, which ``boundary-arrivals`` checks at SS and FF.
 
 RTL freeze
 ----------

@@ -165,7 +165,7 @@ dict for {name state} $eco_cells {
     }
     set before [dict get $base_cells $name]
     if {[lindex $state 0] ne [lindex $before 0] && [lrange $state 1 end] eq [lrange $before 1 end]
-        && [master_footprint [lindex $state 0]] eq [master_footprint [lindex $before 0]]} {
+        && [vt_stem [lindex $state 0]] eq [vt_stem [lindex $before 0]]} {
         lappend swapped $name
     } elseif {[lindex $state 0] ne [lindex $before 0]} {
         lappend resized $name

@@ -1,7 +1,8 @@
-# Width and height of a master in database units
-proc master_footprint {master_name} {
-    set master [[ord::get_db] findMaster $master_name]
-    return [list [$master getWidth] [$master getHeight]]
+# A kit cell's name without its threshold voltage. The kit draws a cell's variants alike but for
+# their implants, so a swap between them keeps every pin shape and wire.
+proc vt_stem {master_name} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} stem
+    return $stem
 }
 
 # Worst setup paths at SS and worst hold paths at each corner of the session
