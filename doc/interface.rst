@@ -372,7 +372,7 @@ Every partition port is registered inside the partition.
      - stream inputs (``tready`` ungated)
    * - ``xbar0_valid`` to ``xbar3_valid``, ``xbar0_data[63:0]`` to ``xbar3_data[63:0]``
      - out
-     - lane words for lanes 0 to 3
+     - lane words for lanes 0 to 3, from registers; ``xbar<n>_data`` holds the last word sent while ``xbar<n>_valid`` is low, so that the channel to the lanes is still between words
    * - ``xbar0_ready`` to ``xbar3_ready``
      - in
      - each lane's ``in_ready``
@@ -384,7 +384,7 @@ Every partition port is registered inside the partition.
      - ``CTRL.ENABLE`` and ``CTRL.SWAP``
    * - ``status_idle``
      - out
-     - both streams stopped at a pair boundary and not building
+     - registered: high in a cycle when, in the cycle before, both streams were stopped at a pair boundary and not building and every ``xbar<n>_valid`` was low
    * - ``status_geometry_ok[1:0]``
      - out
      - bit s: stream s's geometry is legal

@@ -24,6 +24,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after placement"
 
+# PARTITION BENCH
+# Checks the partition's own ports: lane words, status, configuration read-back and inputs
+# that settle at 75% of the period.
+[[extra_bench]]
+top = "framing_tb"
+files = [
+  "rtl/shaper_coefficients_pkg.sv",
+  "model/modulator_model_pkg.sv",
+  "tb/modulator_tb_pkg.sv",
+  "tests/framing/framing_tb.sv"
+]
+plusargs = [
+  "+test=frames +seed=1",
+  "+test=frames +seed=2",
+  "+test=reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+]
+
 # PORT BUDGETS
 # Every port is registered inside: the partition keeps a quarter of the period, the top the rest.
 [[timing.port]]
