@@ -181,3 +181,8 @@ Bench runs are named by their ``+test`` plusarg.
      - serious
      - The grade writes each partition's views from its ECO layout, one corner a session, and the top's round reads them wherever that partition's round changed cells; the top's grade configuration names them.
      - modulator-1200 sign-off; the top's round log names the views it read
+   * - 34
+     - Framing mutants 6, 7, 9 and 31 survive the top-level bench, while the hardened framing partition is handed over with its own views, so its ports are an interface that nothing checked.
+     - minor
+     - A bench of the framing partition alone checks its lane words against the model, its status and read-back in every defined cycle, and inputs that settle at 75% of the period; the interface now defines ``xbar<n>_data`` between words and the latency of ``status_idle``. It catches 6, 9 and 31. Mutant 7, a clock gate's clock inverted on one configuration register, shows at the ports only as ``status_geometry_ok`` one cycle early, whose latency the interface leaves free, and stays a listed weakness.
+     - extra bench of the three framing configurations (runs/framing-mutants.rst)
