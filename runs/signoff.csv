@@ -15,6 +15,22 @@ framing,setup_slack_ns,0.0306
 framing,synth_cells,10344
 framing,timed_endpoints,11662
 framing,wire_length_um,67847.3
+framing-1200,bench_cycles,22890
+framing-1200,bench_symbols_per_cycle,1
+framing-1200,bench_workload_end_ns,17080.1
+framing-1200,bench_workload_start_ns,9605.9
+framing-1200,cell_area_um2,1824.88
+framing-1200,core_area_um2,5399.03
+framing-1200,die_area_um2,5399.03
+framing-1200,excepted_endpoints,0
+framing-1200,exceptions,2
+framing-1200,hold_slack_ns,0.007742
+framing-1200,period_ns,0.8333
+framing-1200,power_mw,44.0505
+framing-1200,setup_slack_ns,0.005555
+framing-1200,synth_cells,10344
+framing-1200,timed_endpoints,11662
+framing-1200,wire_length_um,67870.4
 framing-eco,bench_cycles,22890
 framing-eco,bench_symbols_per_cycle,1
 framing-eco,bench_workload_end_ns,17080.1
@@ -47,6 +63,22 @@ lane,setup_slack_ns,0.017453
 lane,synth_cells,12324
 lane,timed_endpoints,12284
 lane,wire_length_um,70707.7
+lane-1200,bench_cycles,22890
+lane-1200,bench_symbols_per_cycle,1
+lane-1200,bench_workload_end_ns,17080.1
+lane-1200,bench_workload_start_ns,9605.9
+lane-1200,cell_area_um2,2266.52
+lane-1200,core_area_um2,5006.19
+lane-1200,die_area_um2,5006.19
+lane-1200,excepted_endpoints,0
+lane-1200,exceptions,2
+lane-1200,hold_slack_ns,0.008458
+lane-1200,period_ns,0.8333
+lane-1200,power_mw,29.3748
+lane-1200,setup_slack_ns,0.007977
+lane-1200,synth_cells,12324
+lane-1200,timed_endpoints,12284
+lane-1200,wire_length_um,70702.4
 lane-eco,bench_cycles,22890
 lane-eco,bench_symbols_per_cycle,1
 lane-eco,bench_workload_end_ns,17080.1
@@ -81,6 +113,24 @@ modulator,setup_slack_ns,0.140996
 modulator,synth_cells,1319
 modulator,timed_endpoints,3630
 modulator,wire_length_um,70840.7
+modulator-1200,bench_cycles,22890
+modulator-1200,bench_symbols_per_cycle,1
+modulator-1200,bench_workload_end_ns,17080.1
+modulator-1200,bench_workload_start_ns,9605.9
+modulator-1200,cell_area_um2,484.595
+modulator-1200,core_area_um2,48191.9
+modulator-1200,die_area_um2,48191.9
+modulator-1200,excepted_endpoints,344
+modulator-1200,exceptions,16
+modulator-1200,hold_slack_ns,0.005774
+modulator-1200,lane_rate_gbaud,1.20005
+modulator-1200,max_delays_ns,10.8333
+modulator-1200,period_ns,0.8333
+modulator-1200,power_mw,162.931
+modulator-1200,setup_slack_ns,0.070578
+modulator-1200,synth_cells,1319
+modulator-1200,timed_endpoints,3630
+modulator-1200,wire_length_um,70840.7
 modulator-eco,bench_cycles,22890
 modulator-eco,bench_symbols_per_cycle,1
 modulator-eco,bench_workload_end_ns,17080.1
