@@ -188,3 +188,13 @@ A short record of each decision is in the file named in the last column.
      - 0
      - unchanged from the end-to-end run
      - release-1.0.rst
+   * - grade 1200, rounds and first sign-off
+     - lane, framing, modulator
+     - ECO rounds at 833.3 ps, sign-off PASS after a shift budget fix in the lane
+     - 833.3: lane +8.0, framing +5.6, top +70.6 (before the rounds: -42.4, -39.8)
+     - 0
+     - lane +8.5, framing +7.7, top +5.8
+     - 0
+     - 0
+     - lane 326, framing 195, top 0 instances changed
+     - speed-grade-1200.rst
