@@ -198,3 +198,13 @@ A short record of each decision is in the file named in the last column.
      - 0
      - lane 326, framing 195, top 0 instances changed
      - speed-grade-1200.rst
+   * - clean sign-off and release 1.1
+     - lane, framing, modulator, three revisions
+     - sign-off PASS with --record, then with --release, hand-off of three revisions
+     - base +17.5, +30.6, +141.0; 888.8: +8.2, +19.6, +122.4; 833.3: +8.0, +5.6, +70.6
+     - 0
+     - lane +8.5 (833.3), framing +7.7 (833.3), top +5.8
+     - 0
+     - 0
+     - as in the grade's first runs
+     - release-1.1.rst

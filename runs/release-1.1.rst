@@ -120,4 +120,27 @@ Flat timing across the hierarchy gave +50.2, +13.1 and +4.1 ps of setup at SS an
 Release run
 -----------
 
-``make release SIGNOFF_CORES=14 PNR_THREADS=4 SYNTH_THREADS=4`` on a fresh clone of commit 92eaad1 ("Record the grade's rounds, their first sign-off and its checks") was started after the clean run, with build/ a link to an empty folder; its outcome is added here when it ends.
+``make release SIGNOFF_CORES=14 PNR_THREADS=4 SYNTH_THREADS=4`` on a fresh clone of commit 92eaad1 ("Record the grade's rounds, their first sign-off and its checks"), beside the project's working folder, with build/ a link to an empty folder, passed all four of its steps in 72 minutes::
+
+    signoff-release              passed   4201 s
+    handoff                      passed    102 s
+    timing-groups-case           passed      9 s
+    compare-top-view             passed      7 s
+    4 passed, 0 failed
+
+``signoff-release`` is ``make signoff`` with ``--release`` on all nine configurations: every one of its 36 steps passed again from an empty build folder, with the same wall-time pattern as the clean run (the sign-off runs at 14 cores, 278 to 556 s each).
+Every configuration ended SIGNOFF PASS, with ``lock`` comparing the locked files and ``record`` comparing every figure with runs/signoff.csv::
+
+    SIGNOFF PASS lane-1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS framing-1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS modulator-1200: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make handoff`` wrote build/handoff/base, eco and 1200, 38 files in each MANIFEST.
+The grade's timing by interface group at 833.3 ps passed every group; the crossbar group, from the framing partition's crossbar registers to the lanes' FIFO write registers, gave::
+
+    PASS  crossbar      func  SS setup worst   199.3 ps  paths   264
+    PASS  crossbar      func  SS hold  worst   125.1 ps  paths   264
+    PASS  crossbar      func  FF hold  worst    52.4 ps  paths   264
+
+The figures of the release run equal those of the clean run in the table above.
+The commits after 92eaad1 change only the README and the records.
