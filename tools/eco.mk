@@ -16,26 +16,39 @@ $(BUILD)/%/eco/final.odb: $(BUILD)/%/eco.hash
 $(BUILD)/%/1200/final.odb: $(BUILD)/%/1200.hash
 	$(call eco_round,1200,$(GRADE_CORE_PERIOD))
 
-# Views of a partition's ECO layout, one session for each corner, as for the base revision.
-$(BUILD)/%/1200/abstract/views.done: $(BUILD)/%/1200/abstract.hash
-	mkdir -p $(@D)
-	for corner in SS TT FF; do \
-	  LEVEL=$* CORNER=$$corner LAYOUT_DIR=$(BUILD)/$*/1200 CORE_PERIOD=$(GRADE_CORE_PERIOD) PNR_THREADS=$(PNR_THREADS) \
-	  $(LAYPNR) -exit flow/steps/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 || { tail -30 $(@D)/abstract_$$corner.log; exit 1; }; \
-	done
-	cp $(BUILD)/$*/1200/final.v $(@D)/$*.v
-	cp $(BUILD)/$*/1200/final.sdc $(@D)/$*.sdc
-	sha256sum $(@D)/*.lef $(@D)/*.lib $(@D)/*.spef $(@D)/$*.v $(@D)/$*.sdc > $@
+# SPARE CELLS
+# a0, the tape-out database: groups of spare cells in the free sites of the grade's routed layout.
+$(BUILD)/%/a0/final.odb: $(BUILD)/%/a0.hash
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	echo "LEVEL=$* $(LAYPNR) -exit flow/steps/spares.tcl"; \
+	LEVEL=$* PNR_THREADS=$(PNR_THREADS) REPAIR_CORE_PERIOD=$(GRADE_CORE_PERIOD) \
+	$(LAYPNR) -exit flow/steps/spares.tcl > $(@D)/spares.log 2>&1 || { tail -30 $(@D)/spares.log; exit 1; }; \
+	echo "spares $$(($$(date +%s) - start)) s" > $(@D)/spares.time
 
-# An ECO netlist is proved equal to the base revision's routed netlist, register by register and
-# with no input held, so that scan is compared too. Macros and partitions are compared at their
-# pins. The checker refuses links and inputs in its own folder, so it runs in the real folder with
-# its inputs one folder below.
+# Views of a partition's grade or a0 layout, one session for each corner, as for the base revision.
+define revision_views
+$(BUILD)/%/$(1)/abstract/views.done: $(BUILD)/%/$(1)/abstract.hash
+	mkdir -p $$(@D)
+	for corner in SS TT FF; do \
+	  LEVEL=$$* CORNER=$$$$corner LAYOUT_DIR=$(BUILD)/$$*/$(1) CORE_PERIOD=$(GRADE_CORE_PERIOD) PNR_THREADS=$(PNR_THREADS) \
+	  $(LAYPNR) -exit flow/steps/abstract.tcl > $$(@D)/abstract_$$$$corner.log 2>&1 || { tail -30 $$(@D)/abstract_$$$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/$$*/$(1)/final.v $$(@D)/$$*.v
+	cp $(BUILD)/$$*/$(1)/final.sdc $$(@D)/$$*.sdc
+	sha256sum $$(@D)/*.lef $$(@D)/*.lib $$(@D)/*.spef $$(@D)/$$*.v $$(@D)/$$*.sdc > $$@
+endef
+$(foreach revision,1200 a0,$(eval $(call revision_views,$(revision))))
+
+# An ECO netlist is proved equal to its reference, register by register and with no input held, so
+# that scan is compared too: eco and 1200 to the base revision's routed netlist, and a0 to the
+# grade's. Macros and partitions are compared at their pins. The checker refuses links and inputs
+# in its own folder, so it runs in the real folder with its inputs one folder below.
 define eco_equivalence
-$(BUILD)/%/$(1)/equivalence/proved: $(BUILD)/%/$(1)/final.v $(BUILD)/%/final.v
+$(BUILD)/%/$(1)/equivalence/proved: $(BUILD)/%/$(1)/final.v $(BUILD)/%/$(2)final.v
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
-	cp $(BUILD)/$$*/final.v $$(@D)/base.v
+	cp $(BUILD)/$$*/$(2)final.v $$(@D)/base.v
 	cp $(BUILD)/$$*/$(1)/final.v $$(@D)/eco.v
 	cd $$$$(realpath $(BUILD)/$$*/$(1)) && $(EQCHECK) equivalence/base.v equivalence/eco.v --top $$* \
 	    $$(addprefix --lib ,$$(EQUIVALENCE_LIBRARIES) $$(ECO_BLOCK_LIBRARIES)) --paired \
@@ -46,7 +59,9 @@ $(BUILD)/%/$(1)/equivalence/proved: $(BUILD)/%/$(1)/final.v $(BUILD)/%/final.v
 	$$(call complete_proof,$$(@D)/report.json)
 	touch $$@
 endef
-$(foreach revision,eco 1200,$(eval $(call eco_equivalence,$(revision))))
+$(eval $(call eco_equivalence,eco,))
+$(eval $(call eco_equivalence,1200,))
+$(eval $(call eco_equivalence,a0,1200/))
 
 # A proof is complete when the solver compared every compare point and found no difference, so
 # that no point was left to simulation or undecided.
