@@ -170,6 +170,39 @@ floorplan-check-case: $(BUILD)/lane/floorplan.def $(BUILD)/lane/place.def script
 	fi
 	grep -F "$(FLOORPLAN_CASE_MESSAGE)" $(FLOORPLAN_CASE)/check.log
 
+# REVISION a1: THE PATCHED SOURCES
+# a1 changes the function in metal alone. Its change to the RTL, the bench and the model is a set of
+# patches in eco/a1/, applied in name order to a copy of rtl/, tb/ and model/ in build/a1/source,
+# which designs/modulator-a1.json names; rtl/, tb/ and model/ stay as released.
+A1_SOURCE := $(BUILD)/a1/source
+A1_PATCHES := $(sort $(wildcard eco/a1/*.patch))
+
+.PHONY: a1-source
+a1-source: $(A1_SOURCE)/applied
+
+$(A1_SOURCE)/applied: $(A1_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.f model/*.sv)
+	rm -rf $(A1_SOURCE)
+	mkdir -p $(A1_SOURCE)
+	cp -r rtl tb model $(A1_SOURCE)/
+	for patch in $(A1_PATCHES); do \
+	    patch -d $(A1_SOURCE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	sha256sum $(A1_PATCHES) > $@
+
+# The copied sources are made by the patch step.
+$(A1_SOURCE)/rtl/%.sv $(A1_SOURCE)/tb/%.sv $(A1_SOURCE)/model/%.sv: $(A1_SOURCE)/applied ;
+
+# The patched RTL of the top, synthesised as the base revision's was, is a1's reference netlist.
+$(BUILD)/modulator/a1/synth.v: SYNTH_TOP = modulator
+$(BUILD)/modulator/a1/synth.v: SYNTH_FILES = $(call design_files,modulator-a1)
+$(BUILD)/modulator/a1/synth.v: SYNTH_RESETS = $(call design_resets,modulator)
+$(BUILD)/modulator/a1/synth.v: SYNTH_SDC = constraints/modulator/func.sdc
+$(BUILD)/modulator/a1/synth.v: SYNTH_BLACKBOXES = $(PARTITIONS)
+$(BUILD)/modulator/a1/synth.hash: STAGE_SETTINGS = $(SYNTH_CORE_PERIOD) $(PARTITIONS)
+$(BUILD)/modulator/a1/synth.hash: $(call design_files,modulator-a1) designs/modulator-a1.json \
+		constraints/modulator/func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(content_hash)
+
 # REVISION
 # The netlist simulations and hierarchy checks take the base revision's layouts, or with
 # REVISION=eco those of the ECO stage, timed at the ECO period, with reports in folders of their own.
@@ -329,6 +362,49 @@ $(BUILD)/modulator/eco/final.gds: $(foreach block,$(PARTITIONS),$(BUILD)/$(block
 $(BUILD)/modulator/1200/final.gds: BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/1200/abstract/$(block).lef)
 $(BUILD)/modulator/1200/final.gds: BLOCK_GDS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/1200/final.gds)
 $(BUILD)/modulator/1200/final.gds: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/1200/final.gds)
+
+# TAPE-OUT DATABASE
+# a0: the grade's routed layout of each level with groups of spare cells, so that a later change of
+# function can be made in metal alone. The partitions come first, then the top with their a0 views.
+# Each a0 netlist is proved equal to the grade's.
+define spare_rules
+.PHONY: $(1)-a0
+$(1)-a0: $(BUILD)/$(1)/a0/final.gds $(BUILD)/$(1)/a0/equivalence/proved
+
+$(BUILD)/$(1)/a0.hash: private STAGE_SETTINGS = $(GRADE_CORE_PERIOD)
+$(BUILD)/$(1)/a0.hash: $(BUILD)/$(1)/1200/final.odb $(BUILD)/$(1)/1200/final.spef $(flow_library) \
+		flow/steps/spares.tcl flow/steps/spare_groups.tcl flow/steps/eco_repair.tcl \
+		flow/$(1)/setup.tcl flow/$(1)/spares.tcl \
+		constraints/$(1)/func.sdc $(wildcard constraints/$(1)/func_1200.sdc) FORCE
+	$$(content_hash)
+
+$(BUILD)/$(1)/a0/final.def: $(BUILD)/$(1)/a0/final.odb ;
+$(BUILD)/$(1)/a0/final.v: $(BUILD)/$(1)/a0/final.odb ;
+$(BUILD)/$(1)/a0/final.sdc: $(BUILD)/$(1)/a0/final.odb ;
+$(BUILD)/$(1)/a0/final.spef: $(BUILD)/$(1)/a0/final.odb ;
+
+$(BUILD)/$(1)/a0/final.gds: $(BUILD)/$(1)/a0/final.def flow/steps/merge_gds.py
+	$$(PYTHON_EXE) flow/steps/merge_gds.py --def $$< --top $(1) --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $$(KIT_LEFS) $$(BLOCK_LEFS) --gds $$(KIT_GDS) $$(BLOCK_GDS) --allow-empty 'fakeregfile_.*' \
+	    --out $$@ > $$(@D)/merge_gds.log 2>&1 || (tail -20 $$(@D)/merge_gds.log; exit 1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call spare_rules,$(level))))
+
+$(BUILD)/%/1200/final.spef: $(BUILD)/%/1200/final.odb ;
+
+$(addsuffix -a0-views,$(PARTITIONS)): %-a0-views: $(BUILD)/%/a0/abstract/views.done
+
+$(BUILD)/%/a0/abstract.hash: private STAGE_SETTINGS = $(GRADE_CORE_PERIOD)
+$(BUILD)/%/a0/abstract.hash: $(BUILD)/%/a0/final.odb $(BUILD)/%/a0/final.v $(BUILD)/%/a0/final.sdc \
+		flow/lib/design.tcl flow/steps/abstract.tcl flow/%/setup.tcl constraints/%/func.sdc FORCE
+	$(content_hash)
+
+$(BUILD)/modulator/a0.hash: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/a0/abstract/views.done)
+$(BUILD)/modulator/a0/equivalence/proved: ECO_BLOCK_LIBRARIES = \
+	$(foreach block,$(PARTITIONS),$(realpath $(BUILD)/$(block)/a0/abstract/$(block)_SS.lib))
+$(BUILD)/modulator/a0/final.gds: BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef)
+$(BUILD)/modulator/a0/final.gds: BLOCK_GDS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/a0/final.gds)
+$(BUILD)/modulator/a0/final.gds: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/a0/final.gds)
 
 # HIERARCHY CHECKS
 # Every level's routed netlist and parasitics, read under the top with each partition copy at its
