@@ -26,6 +26,16 @@ $(BUILD)/%/a0/final.odb: $(BUILD)/%/a0.hash
 	$(LAYPNR) -exit flow/steps/spares.tcl > $(@D)/spares.log 2>&1 || { tail -30 $(@D)/spares.log; exit 1; }; \
 	echo "spares $$(($$(date +%s) - start)) s" > $(@D)/spares.time
 
+# METAL-ONLY CHANGE
+# a1: CTRL.OFFSET made on the top's a0 layout with a0's spare cells.
+$(BUILD)/modulator/a1/final.odb: $(BUILD)/modulator/a1.hash
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	echo "LEVEL=modulator REVISION=a1 $(LAYPNR) -exit flow/steps/metal_eco.tcl"; \
+	LEVEL=modulator REVISION=a1 PNR_THREADS=$(PNR_THREADS) REPAIR_CORE_PERIOD=$(GRADE_CORE_PERIOD) \
+	$(LAYPNR) -exit flow/steps/metal_eco.tcl > $(@D)/metal_eco.log 2>&1 || { tail -30 $(@D)/metal_eco.log; exit 1; }; \
+	echo "metal_eco $$(($$(date +%s) - start)) s" > $(@D)/metal_eco.time
+
 # Views of a partition's grade or a0 layout, one session for each corner, as for the base revision.
 define revision_views
 $(BUILD)/%/$(1)/abstract/views.done: $(BUILD)/%/$(1)/abstract.hash
