@@ -406,6 +406,34 @@ $(BUILD)/modulator/a0/final.gds: BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BU
 $(BUILD)/modulator/a0/final.gds: BLOCK_GDS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/a0/final.gds)
 $(BUILD)/modulator/a0/final.gds: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/a0/final.gds)
 
+# METAL-ONLY CHANGE
+# a1: CTRL.OFFSET on the top's a0 layout, in metal alone with a0's spare cells. The partitions are
+# a0's. The top's stitch report of a0 gives the chains that the change extends.
+.PHONY: modulator-a1
+modulator-a1: $(BUILD)/modulator/a1/final.gds $(BUILD)/modulator/a1/synth.v
+
+$(BUILD)/modulator/a1.hash: private STAGE_SETTINGS = $(GRADE_CORE_PERIOD)
+$(BUILD)/modulator/a1.hash: $(BUILD)/modulator/a0/final.odb $(BUILD)/modulator/a0/final.spef \
+		$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/a0/abstract/views.done) $(BUILD)/modulator/scan_chains.rpt \
+		$(flow_library) flow/steps/metal_eco.tcl flow/steps/eco_repair.tcl flow/modulator/setup.tcl \
+		flow/modulator/a1.tcl constraints/modulator/func.sdc FORCE
+	$(content_hash)
+
+$(BUILD)/modulator/scan_chains.rpt: $(BUILD)/modulator/place.odb ;
+$(BUILD)/modulator/a1/final.def: $(BUILD)/modulator/a1/final.odb ;
+$(BUILD)/modulator/a1/final.v: $(BUILD)/modulator/a1/final.odb ;
+$(BUILD)/modulator/a1/final.sdc: $(BUILD)/modulator/a1/final.odb ;
+$(BUILD)/modulator/a1/final.spef: $(BUILD)/modulator/a1/final.odb ;
+$(BUILD)/modulator/a1/scan_chains.rpt: $(BUILD)/modulator/a1/final.odb ;
+
+$(BUILD)/modulator/a1/final.gds: BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef)
+$(BUILD)/modulator/a1/final.gds: BLOCK_GDS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/a0/final.gds)
+$(BUILD)/modulator/a1/final.gds: $(BUILD)/modulator/a1/final.def flow/steps/merge_gds.py \
+		$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/a0/final.gds)
+	$(PYTHON_EXE) flow/steps/merge_gds.py --def $< --top modulator --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(KIT_LEFS) $(BLOCK_LEFS) --gds $(KIT_GDS) $(BLOCK_GDS) --allow-empty 'fakeregfile_.*' \
+	    --out $@ > $(@D)/merge_gds.log 2>&1 || (tail -20 $(@D)/merge_gds.log; exit 1)
+
 # HIERARCHY CHECKS
 # Every level's routed netlist and parasitics, read under the top with each partition copy at its
 # instance: flat timing and the clock tree from the top's clock pin, at each corner in a session
