@@ -3,13 +3,16 @@
 # without specify blocks, so every flop starts unknown and no timing check fires.
 SIM_THREADS ?= 4
 SIMULATE = $(POPPY) sim --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
-RTL_SOURCES = rtl/shaper_coefficients_pkg.sv -y rtl -y sim +libext+.sv
+# The RTL and benches of the revision: a1 takes its patched copies.
+RTL_DIR ?= rtl
+TB_DIR ?= tb
+RTL_SOURCES = $(RTL_DIR)/shaper_coefficients_pkg.sv -y $(RTL_DIR) -y sim +libext+.sv
 NETLIST_SOURCES = -nospecify $(CELL_MODELS) sim/fakeregfile_128x64.sv
 
 # Scan shift of one level's netlists: top module, netlists, chain table, defines, log.
 scan_shift_simulation = $(SIMULATE) $(NETLIST_SOURCES) +define+SCAN_TOP=$(1) \
 	+define+SCAN_CHAINS=$$(grep -c '^[0-9]' $(3)) $(addprefix +define+,$(strip $(4))) $(2) \
-	tb/scan_shift_tb.sv --top scan_shift_tb +chains=$(3) +seed=1 > $(5) 2>&1
+	$(TB_DIR)/scan_shift_tb.sv --top scan_shift_tb +chains=$(3) +seed=1 > $(5) 2>&1
 
 # Four-state reset run of the top: design sources, log.
-four_state_simulation = $(SIMULATE) $(1) tb/four_state_tb.sv --top four_state_tb > $(2) 2>&1
+four_state_simulation = $(SIMULATE) $(1) $(TB_DIR)/four_state_tb.sv --top four_state_tb > $(2) 2>&1
