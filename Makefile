@@ -206,8 +206,22 @@ $(BUILD)/modulator/a1/synth.hash: $(call design_files,modulator-a1) designs/modu
 # REVISION
 # The netlist simulations and hierarchy checks take the base revision's layouts, or with
 # REVISION=eco those of the ECO stage, timed at the ECO period, with reports in folders of their own.
+# a0 is timed at the grade's period. a1 takes the top's a1 layout with the partitions' a0 layouts,
+# and its patched RTL and benches.
 REVISION ?= base
-ifeq ($(REVISION),eco)
+PARTITION_REVISION := $(REVISION)
+ifeq ($(REVISION),a0)
+LAYOUT_DIR = $(BUILD)/$(1)/a0
+REVISION_SUFFIX := -a0
+REVISION_PERIOD := $(GRADE_CORE_PERIOD)
+else ifeq ($(REVISION),a1)
+LAYOUT_DIR = $(BUILD)/$(1)/$(if $(filter $(PARTITIONS),$(1)),a0,a1)
+PARTITION_REVISION := a0
+REVISION_SUFFIX := -a1
+REVISION_PERIOD := $(GRADE_CORE_PERIOD)
+RTL_DIR := $(A1_SOURCE)/rtl
+TB_DIR := $(A1_SOURCE)/tb
+else ifeq ($(REVISION),eco)
 LAYOUT_DIR = $(BUILD)/$(1)/eco
 REVISION_SUFFIX := -eco
 REVISION_PERIOD := $(ECO_CORE_PERIOD)
@@ -252,10 +266,11 @@ SCAN_DEFINES.modulator := SCAN_APB_CLOCK
 .PHONY: scan-shift $(addprefix scan-shift-,$(LEVELS)) scan-shift-case
 scan-shift: $(addprefix scan-shift-,$(LEVELS))
 
-$(addprefix scan-shift-,$(LEVELS)): scan-shift-%: $(CELL_MODELS) scripts/scan_chains.tcl tb/scan_shift_tb.sv
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%: $(CELL_MODELS) scripts/scan_chains.tcl $(TB_DIR)/scan_shift_tb.sv
 	$(call require_netlists,$(call level_netlists,$*))
 	mkdir -p $(DFT_BUILD)/scan_shift
-	REVISION=$(REVISION) tclsh scripts/scan_chains.tcl $* $(BUILD) $(DFT_BUILD)/scan_shift/$*.chains
+	REVISION=$(REVISION) PARTITION_REVISION=$(PARTITION_REVISION) \
+	    tclsh scripts/scan_chains.tcl $* $(BUILD) $(DFT_BUILD)/scan_shift/$*.chains
 	$(call scan_shift_simulation,$*,$(call level_netlists,$*),$(DFT_BUILD)/scan_shift/$*.chains, \
 	    $(SCAN_DEFINES.$*),$(DFT_BUILD)/scan_shift/$*.log); \
 	status=$$?; \
@@ -282,7 +297,7 @@ scan-shift-case: $(CELL_MODELS) scripts/scan_chains.tcl tb/scan_shift_tb.sv test
 # The top's RTL and its routed netlist, with the partitions' own netlists, from an unknown state
 # through both resets at their minimum lengths.
 .PHONY: four-state four-state-case
-four-state: $(CELL_MODELS) tb/four_state_tb.sv
+four-state: $(CELL_MODELS) $(TB_DIR)/four_state_tb.sv
 	$(call require_netlists,$(call level_netlists,modulator))
 	mkdir -p $(DFT_BUILD)/four_state
 	failed=0; \
@@ -300,13 +315,44 @@ four-state: $(CELL_MODELS) tb/four_state_tb.sv
 FOUR_STATE_CASE := $(DFT_BUILD)/tests/lane_fifo_level_unreset
 FOUR_STATE_CASE_MESSAGE := four-state: u_lane0.in_ready is unknown
 
-four-state-case: tb/four_state_tb.sv tests/cases/lane_fifo_level_unreset.tcl
+four-state-case: $(TB_DIR)/four_state_tb.sv tests/cases/lane_fifo_level_unreset.tcl
 	mkdir -p $(FOUR_STATE_CASE)
-	tclsh tests/cases/lane_fifo_level_unreset.tcl rtl/lane_skew_fifo.sv $(FOUR_STATE_CASE)/lane_skew_fifo.sv
+	tclsh tests/cases/lane_fifo_level_unreset.tcl $(RTL_DIR)/lane_skew_fifo.sv $(FOUR_STATE_CASE)/lane_skew_fifo.sv
 	if $(call four_state_simulation,$(FOUR_STATE_CASE)/lane_skew_fifo.sv $(RTL_SOURCES),$(FOUR_STATE_CASE)/run.log); then \
 	    echo "the four-state run passed a lane FIFO whose level has no reset"; exit 1; \
 	fi
 	grep -F "$(FOUR_STATE_CASE_MESSAGE)" $(FOUR_STATE_CASE)/run.log
+
+# FLOORPLAN CHECKS OF A REVISION
+# The floorplan check on each level's final layout of the revision, against its floorplan.
+.PHONY: floorplan-checks
+floorplan-checks: $(addprefix revision-floorplan-check-,$(LEVELS))
+
+.PHONY: $(addprefix revision-floorplan-check-,$(LEVELS))
+$(addprefix revision-floorplan-check-,$(LEVELS)): revision-floorplan-check-%:
+	$(call require_netlists,$(BUILD)/$*/floorplan.def $(call LAYOUT_DIR,$*)/final.def)
+	mkdir -p $(DFT_BUILD)
+	LEVEL=$* FLOORPLAN_DEF=$(BUILD)/$*/floorplan.def PLACED_DEF=$(call LAYOUT_DIR,$*)/final.def \
+	$(LAYOUT_SCRIPT) scripts/check_floorplan.tcl > $(DFT_BUILD)/floorplan_check_$*.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL) |^floorplan check|Error" $(DFT_BUILD)/floorplan_check_$*.log; exit $$status
+
+# a1's top netlist with the OFFSET register taken out of its chain again, which the shift must
+# fail at the length that a1's stitch report gives.
+OFFSET_CHAIN_CASE := $(DFT_BUILD)/tests/offset_off_chain
+OFFSET_CHAIN_CASE_MESSAGE := scan shift: chain 39 fails
+
+.PHONY: offset-chain-case
+offset-chain-case: $(CELL_MODELS) scripts/scan_chains.tcl $(TB_DIR)/scan_shift_tb.sv tests/cases/offset_off_chain.tcl
+	$(call require_netlists,$(call level_netlists,modulator) $(BUILD)/modulator/a1/scan_chains.rpt)
+	mkdir -p $(OFFSET_CHAIN_CASE)
+	tclsh tests/cases/offset_off_chain.tcl $(BUILD)/modulator/a1/final.v $(OFFSET_CHAIN_CASE)/modulator.v
+	REVISION=a1 PARTITION_REVISION=a0 tclsh scripts/scan_chains.tcl modulator $(BUILD) \
+	    $(OFFSET_CHAIN_CASE)/modulator.chains $(OFFSET_CHAIN_CASE)/modulator.v
+	if $(call scan_shift_simulation,modulator,$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/a0/final.v) \
+	    $(OFFSET_CHAIN_CASE)/modulator.v,$(OFFSET_CHAIN_CASE)/modulator.chains,SCAN_APB_CLOCK,$(OFFSET_CHAIN_CASE)/shift.log); then \
+	    echo "the scan shift passed a1 with the OFFSET register off its chain"; exit 1; \
+	fi
+	grep -F "$(OFFSET_CHAIN_CASE_MESSAGE)" $(OFFSET_CHAIN_CASE)/shift.log
 
 # TIMING ECO
 # The 1.125 GHz revision (eco) and the 1.2 GHz grade (1200): one timing round on each level's routed
@@ -409,8 +455,23 @@ $(BUILD)/modulator/a0/final.gds: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)
 # METAL-ONLY CHANGE
 # a1: CTRL.OFFSET on the top's a0 layout, in metal alone with a0's spare cells. The partitions are
 # a0's. The top's stitch report of a0 gives the chains that the change extends.
-.PHONY: modulator-a1
-modulator-a1: $(BUILD)/modulator/a1/final.gds $(BUILD)/modulator/a1/synth.v
+.PHONY: modulator-a1 changed-layers-case
+modulator-a1: $(BUILD)/modulator/a1/final.gds $(BUILD)/modulator/a1/synth.v $(BUILD)/modulator/a1/changed_layers.rpt
+
+# The nets, metal and via layers that the change touched, and a check that no cell changed.
+$(BUILD)/modulator/a1/changed_layers.rpt: $(BUILD)/modulator/a0/final.def $(BUILD)/modulator/a1/final.def \
+		scripts/changed_layers.py
+	python3 scripts/changed_layers.py $(BUILD)/modulator/a0/final.def $(BUILD)/modulator/a1/final.def $@.next
+	mv $@.next $@
+
+# The grade's top against a1 differs by the spare cells, which the comparison must refuse.
+changed-layers-case: $(BUILD)/modulator/1200/final.def $(BUILD)/modulator/a1/final.def scripts/changed_layers.py
+	mkdir -p $(BUILD)/tests/changed_layers_cells
+	if python3 scripts/changed_layers.py $(BUILD)/modulator/1200/final.def $(BUILD)/modulator/a1/final.def \
+	    $(BUILD)/tests/changed_layers_cells/changed_layers.rpt > $(BUILD)/tests/changed_layers_cells/run.log; then \
+	    echo "the layer comparison passed a change that added cells"; exit 1; \
+	fi
+	grep -F "FAIL " $(BUILD)/tests/changed_layers_cells/run.log
 
 $(BUILD)/modulator/a1.hash: private STAGE_SETTINGS = $(GRADE_CORE_PERIOD)
 $(BUILD)/modulator/a1.hash: $(BUILD)/modulator/a0/final.odb $(BUILD)/modulator/a0/final.spef \
@@ -444,6 +505,7 @@ HIERARCHY_CORNERS := SS FF
 HIERARCHY_NETLISTS := $(foreach level,$(LEVELS),$(call LAYOUT_DIR,$(level))/final.v)
 HIERARCHY_INPUTS := $(HIERARCHY_NETLISTS) $(foreach level,$(LEVELS),$(call LAYOUT_DIR,$(level))/final.spef)
 HIERARCHY_ENV = LEVEL=modulator PARTITIONS="$(PARTITIONS)" PNR_THREADS=$(PNR_THREADS) REVISION=$(REVISION) \
+	PARTITION_REVISION=$(PARTITION_REVISION) \
 	CORE_PERIOD=$(REVISION_PERIOD)
 
 .PHONY: hierarchy-checks flat-timing hierarchy-clocks vt-share boundary-arrivals
@@ -468,6 +530,8 @@ hierarchy-clocks: scripts/hierarchy_clocks.tcl scripts/hierarchy.tcl
 # The lane's input hold budgets of the revision, in percent of its period: none up to the 1.125 GHz
 # revision, and in the grade those of the lane's grade constraints.
 BOUNDARY_BUDGETS.1200 := word 4.2 config 2.4
+BOUNDARY_BUDGETS.a0 := $(BOUNDARY_BUDGETS.1200)
+BOUNDARY_BUDGETS.a1 := $(BOUNDARY_BUDGETS.1200)
 
 boundary-arrivals: scripts/boundary_arrivals.tcl scripts/hierarchy.tcl
 	$(call corner_sessions,boundary_arrivals,BOUNDARY_BUDGETS="$(BOUNDARY_BUDGETS.$(REVISION))")
@@ -475,12 +539,12 @@ boundary-arrivals: scripts/boundary_arrivals.tcl scripts/hierarchy.tcl
 vt-share: scripts/vt_share.tcl
 	$(call require_netlists,$(HIERARCHY_NETLISTS))
 	@mkdir -p $(HIERARCHY_DIR)
-	@PARTITIONS="$(PARTITIONS)" REVISION=$(REVISION) tclsh scripts/vt_share.tcl > $(HIERARCHY_DIR)/vt_share.log 2>&1; \
+	@PARTITIONS="$(PARTITIONS)" REVISION=$(REVISION) PARTITION_REVISION=$(PARTITION_REVISION) tclsh scripts/vt_share.tcl > $(HIERARCHY_DIR)/vt_share.log 2>&1; \
 	status=$$?; cat $(HIERARCHY_DIR)/vt_share.log; exit $$status
 
 # Each case copies a routed result with one fault, or adds one constraint, and passes only when
 # its check fails with the expected message. They run at the slow corner alone.
-CASE_DIR := $(BUILD)/tests
+CASE_DIR := $(BUILD)/tests$(REVISION_SUFFIX)
 CASE_SESSION = $(HIERARCHY_ENV) CORNER=SS REPORT_DIR=$(CASE_DIR)/$(1)
 
 # The fourth argument names the variable that holds the expected message.
@@ -564,7 +628,10 @@ SIGNOFF_STEPS := $(LEVELS) $(addsuffix -eco,$(LEVELS)) $(addsuffix -1200,$(LEVEL
 	$(addsuffix -1200,$(addprefix signoff-,$(LEVELS))) \
 	$(addsuffix -floorplan-check,$(LEVELS)) floorplan-check-case \
 	scan-shift scan-shift-case four-state four-state-case hierarchy-checks hierarchy-cases \
-	eco-scan-shift eco-four-state eco-hierarchy-checks 1200-scan-shift 1200-four-state 1200-hierarchy-checks
+	eco-scan-shift eco-four-state eco-hierarchy-checks 1200-scan-shift 1200-four-state 1200-hierarchy-checks \
+	$(addsuffix -a0,$(LEVELS)) modulator-a1 $(addsuffix -a0,$(addprefix signoff-,$(LEVELS))) signoff-modulator-a1 \
+	a0-scan-shift a0-four-state a0-hierarchy-checks a0-floorplan-checks \
+	a1-scan-shift a1-four-state a1-hierarchy-checks a1-floorplan-checks a1-cases
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 signoff:
@@ -581,6 +648,13 @@ $(addsuffix -eco,$(addprefix signoff-,$(LEVELS))): signoff-%-eco: %-eco
 $(addsuffix -1200,$(addprefix signoff-,$(LEVELS))): signoff-%-1200: %-1200
 	signoff run signoff/$*-1200.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+.PHONY: $(addsuffix -a0,$(addprefix signoff-,$(LEVELS))) signoff-modulator-a1
+$(addsuffix -a0,$(addprefix signoff-,$(LEVELS))): signoff-%-a0: %-a0
+	signoff run signoff/$*-a0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-modulator-a1: modulator-a1 $(A1_SOURCE)/applied
+	signoff run signoff/modulator-a1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
 # The netlist simulations and hierarchy checks on each ECO revision's layouts, at its period.
 .PHONY: eco-scan-shift eco-four-state eco-hierarchy-checks 1200-scan-shift 1200-four-state 1200-hierarchy-checks
 eco-scan-shift eco-four-state eco-hierarchy-checks: eco-%:
@@ -588,6 +662,20 @@ eco-scan-shift eco-four-state eco-hierarchy-checks: eco-%:
 
 1200-scan-shift 1200-four-state 1200-hierarchy-checks: 1200-%:
 	$(MAKE) --no-print-directory REVISION=1200 $(if $(filter hierarchy-checks,$*),$(REVISION_CHECKS),$*)
+
+# The same on a0 and a1, with the floorplan check on their final layouts, and on a1 the failing
+# cases that show each check reading a1's own files.
+.PHONY: a0-scan-shift a0-four-state a0-hierarchy-checks a0-floorplan-checks
+.PHONY: a1-scan-shift a1-four-state a1-hierarchy-checks a1-floorplan-checks a1-cases
+a0-scan-shift a0-four-state a0-hierarchy-checks a0-floorplan-checks: a0-%:
+	$(MAKE) --no-print-directory REVISION=a0 $(if $(filter hierarchy-checks,$*),$(REVISION_CHECKS),$*)
+
+a1-scan-shift a1-four-state a1-hierarchy-checks a1-floorplan-checks: a1-%: $(A1_SOURCE)/applied
+	$(MAKE) --no-print-directory REVISION=a1 $(if $(filter hierarchy-checks,$*),$(REVISION_CHECKS),$*)
+
+a1-cases: $(A1_SOURCE)/applied
+	$(MAKE) --no-print-directory REVISION=a1 offset-chain-case four-state-case flat-timing-case boundary-case \
+	    changed-layers-case
 
 REVISION_CHECKS := flat-timing hierarchy-clocks vt-share boundary-arrivals
 

@@ -20,6 +20,8 @@ handoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory REVISION=base handoff-revision
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory REVISION=eco handoff-revision
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory REVISION=1200 handoff-revision
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory REVISION=a0 handoff-revision
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory REVISION=a1 handoff-revision
 
 handoff-views: $(HANDOFF_LOG_DIR)/modulator.views
 
@@ -42,7 +44,7 @@ endef
 HANDOFF_SCRIPTS := flow/handoff.mk flow/steps/handoff.tcl flow/lib/design.tcl
 
 ifneq ($(REVISION),base)
-handoff_inputs = $(addprefix $(BUILD)/$(1)/$(REVISION)/final.,odb v sdc gds) $(HANDOFF_SCRIPTS) flow/$(1)/setup.tcl \
+handoff_inputs = $(addprefix $(call LAYOUT_DIR,$(1))/final.,odb v sdc gds) $(HANDOFF_SCRIPTS) flow/$(1)/setup.tcl \
 	$(wildcard constraints/$(1)/*.sdc)
 else
 handoff_inputs = $(BUILD)/$(1)/abstract/views.done $(BUILD)/$(1)/final.gds flow/handoff.mk
@@ -77,13 +79,14 @@ endef
 plain_sdc = sed -e '/^\# \(generated-by\|libraries\):/d' -e 's/ -library [^ ]*//' $(1) > $(2)
 
 # The base revision hands over the partitions' views that the top was built on. An ECO revision's
-# views are made again from its ECO databases at its period, whether or not its round changed cells.
+# views are made again from its ECO databases at its period, whether or not its round changed cells;
+# a1's partitions are a0's.
 ifneq ($(REVISION),base)
 $(HANDOFF_LOG_DIR)/%.views: $(HANDOFF_LOG_DIR)/%.inputs
 	$(call handoff_views,$(HANDOFF_REVISION_DIR)/$*,$*,)
-	cp $(BUILD)/$*/$(REVISION)/final.v $(HANDOFF_REVISION_DIR)/$*/$*.v
-	$(call plain_sdc,$(BUILD)/$*/$(REVISION)/final.sdc,$(HANDOFF_REVISION_DIR)/$*/$*.sdc)
-	cp $(BUILD)/$*/$(REVISION)/final.gds $(HANDOFF_REVISION_DIR)/$*/$*.gds
+	cp $(call LAYOUT_DIR,$*)/final.v $(HANDOFF_REVISION_DIR)/$*/$*.v
+	$(call plain_sdc,$(call LAYOUT_DIR,$*)/final.sdc,$(HANDOFF_REVISION_DIR)/$*/$*.sdc)
+	cp $(call LAYOUT_DIR,$*)/final.gds $(HANDOFF_REVISION_DIR)/$*/$*.gds
 	touch $@
 else
 $(HANDOFF_LOG_DIR)/%.views: $(HANDOFF_LOG_DIR)/%.inputs

@@ -488,11 +488,28 @@ foreach output $outputs {
     }
 }
 
+# A spare flop that no change has used has D, SI and SE on a low tie cell and stays off the chains.
+# Once a change uses it, it must join a chain like any other flop.
+proc unused_spare {inst} {
+    foreach pin {D SI SE} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            return 0
+        }
+        lassign [driver_of [$iterm getNet]] kind driver
+        if {$kind ne "pin" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Flops with an asynchronous clear or preset have no scan twin in the kit; only the reset
 # synchronizers use them, and they stay off the chains.
 set async_flops [lsort -unique [lmap pin [all_registers -async_pins] { layout_name [get_cells -of_objects $pin] }]]
 set off_chain 0
 set unscanned {}
+set spares {}
 foreach cell [all_registers -cells] {
     set inst [sta::sta_to_db_inst $cell]
     set name [$inst getName]
@@ -501,6 +518,10 @@ foreach cell [all_registers -cells] {
     }
     if {$name in $async_flops && [[$inst getMaster] findMTerm SI] eq "NULL"} {
         lappend unscanned $name
+        continue
+    }
+    if {[unused_spare $inst]} {
+        lappend spares $name
         continue
     }
     incr off_chain
@@ -528,6 +549,9 @@ if {[llength $chain_faults]} {
     set text "[llength $outputs] chains for [llength $outputs] port pairs, [dict size $on_chain] flops, at most $longest a chain, one clock domain and one level each"
     if {[llength $unscanned]} {
         append text ", [llength $unscanned] reset synchronizer flops off the chains"
+    }
+    if {[llength $spares]} {
+        append text ", [llength $spares] unused spare flops off the chains"
     }
     pass scan $text
 }

@@ -15,16 +15,21 @@ proc fail {check text} {
     incr ::faults
 }
 
-# A level's final netlist or parasitics, of the base revision or, with REVISION=eco or 1200, of that
-# ECO revision; NETLIST_LEVEL or PARASITICS_LEVEL in the environment names another file in their place.
+# A level's final netlist or parasitics, of the base revision or of the revision that REVISION
+# names, the partitions' of PARTITION_REVISION where that is set (a1 keeps a0's partitions);
+# NETLIST_LEVEL or PARASITICS_LEVEL in the environment names another file in their place.
 proc level_file {level kind} {
     set variable [string toupper $kind]_$level
     if {[info exists ::env($variable)]} {
         return $::env($variable)
     }
+    set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+    if {$level ne $::top && [info exists ::env(PARTITION_REVISION)]} {
+        set revision $::env(PARTITION_REVISION)
+    }
     set layout build/$level
-    if {[info exists ::env(REVISION)] && $::env(REVISION) ne "base"} {
-        set layout build/$level/$::env(REVISION)
+    if {$revision ne "base"} {
+        set layout build/$level/$revision
     }
     return $layout/final.[dict get {netlist v parasitics spef} $kind]
 }

@@ -1,18 +1,27 @@
-# A damaged copy of the netlist can be given in place of the level's own. With REVISION=eco or 1200
-# that ECO round's netlists are read, against the chain lengths that the base revision's flow reported.
+# A damaged copy of the netlist can be given in place of the level's own. With REVISION set, that
+# revision's netlists are read, the partitions' of PARTITION_REVISION where that is set, against
+# the chain lengths that the base revision's flow reported, or the revision's own stitch report
+# where its change stitched the chains again (a1).
 lassign $argv level build table netlist
 set layout ""
 if {[info exists ::env(REVISION)] && $::env(REVISION) ne "base"} {
     set layout /$::env(REVISION)
 }
-if {$netlist eq ""} {
-    set netlist $build/$level$layout/final.v
+set partition_layout $layout
+if {[info exists ::env(PARTITION_REVISION)] && $::env(PARTITION_REVISION) ne "base"} {
+    set partition_layout /$::env(PARTITION_REVISION)
 }
 
 # Each partition copy's chains take the next top chain numbers, in this order.
 set partition_copies [dict create modulator {
     u_lane0 lane u_lane1 lane u_lane2 lane u_lane3 lane u_framing framing
 }]
+if {![dict exists $partition_copies $level]} {
+    set layout $partition_layout
+}
+if {$netlist eq ""} {
+    set netlist $build/$level$layout/final.v
+}
 
 # NETLIST READING
 # Only the cells that a scan path can run through are kept: scan flops, buffers, inverters and
@@ -190,14 +199,19 @@ if {[dict exists $partition_copies $level]} {
 set partition_chains [dict create]
 set partition_lengths [dict create]
 foreach master [lsort -unique [dict values $copies]] {
-    set block [read_netlist $build/$master$layout/final.v {}]
+    set block [read_netlist $build/$master$partition_layout/final.v {}]
     dict set partition_chains $master [trace_level $block {}]
     dict set partition_lengths $master [reported_lengths $build/$master/scan_chains.rpt]
 }
 
 set top [read_netlist $netlist $partition_chains]
 set traced [trace_level $top $partition_chains]
-set lengths [reported_lengths $build/$level/scan_chains.rpt]
+set stitch_report $build/$level/scan_chains.rpt
+if {[file exists $build/$level$layout/scan_chains.rpt]} {
+    set stitch_report $build/$level$layout/scan_chains.rpt
+}
+puts "scan chains: lengths from $stitch_report"
+set lengths [reported_lengths $stitch_report]
 set expected_route [dict create]
 set next 0
 dict for {copy master} $copies {

@@ -3,14 +3,18 @@ set partitions $::env(PARTITIONS)
 set design_limit 28.0
 set level_plan 24.0
 
-# A level's final netlist, of an ECO revision with REVISION=eco or 1200; NETLIST_LEVEL in the
-# environment names another in its place.
+# A level's final netlist, of the revision that REVISION names, the partitions' of PARTITION_REVISION
+# where that is set; NETLIST_LEVEL in the environment names another in its place.
 proc netlist_of {level} {
     if {[info exists ::env(NETLIST_$level)]} {
         return $::env(NETLIST_$level)
     }
-    if {[info exists ::env(REVISION)] && $::env(REVISION) ne "base"} {
-        return build/$level/$::env(REVISION)/final.v
+    set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+    if {$level in $::partitions && [info exists ::env(PARTITION_REVISION)]} {
+        set revision $::env(PARTITION_REVISION)
+    }
+    if {$revision ne "base"} {
+        return build/$level/$revision/final.v
     }
     return build/$level/final.v
 }
