@@ -415,7 +415,7 @@ $(BUILD)/modulator/1200/final.gds: $(foreach block,$(PARTITIONS),$(BUILD)/$(bloc
 # Each a0 netlist is proved equal to the grade's.
 define spare_rules
 .PHONY: $(1)-a0
-$(1)-a0: $(BUILD)/$(1)/a0/final.gds $(BUILD)/$(1)/a0/equivalence/proved
+$(1)-a0: $(BUILD)/$(1)/a0/final.gds $(BUILD)/$(1)/a0/equivalence/proved $(BUILD)/$(1)/a0/spares.png
 
 $(BUILD)/$(1)/a0.hash: private STAGE_SETTINGS = $(GRADE_CORE_PERIOD)
 $(BUILD)/$(1)/a0.hash: $(BUILD)/$(1)/1200/final.odb $(BUILD)/$(1)/1200/final.spef $(flow_library) \
@@ -428,6 +428,15 @@ $(BUILD)/$(1)/a0/final.def: $(BUILD)/$(1)/a0/final.odb ;
 $(BUILD)/$(1)/a0/final.v: $(BUILD)/$(1)/a0/final.odb ;
 $(BUILD)/$(1)/a0/final.sdc: $(BUILD)/$(1)/a0/final.odb ;
 $(BUILD)/$(1)/a0/final.spef: $(BUILD)/$(1)/a0/final.odb ;
+
+# The spare map: the level's die, macros and partitions, and each spare cell, as SVG and PNG.
+$(BUILD)/$(1)/a0/spares.svg: $(BUILD)/$(1)/a0/final.odb scripts/spare_map.py
+	python3 scripts/spare_map.py $(BUILD)/$(1)/a0/final.def $(BUILD)/$(1)/a0/spares.rpt $$@ \
+	    $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef) \
+	    $$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+$(BUILD)/$(1)/a0/spares.png: $(BUILD)/$(1)/a0/spares.svg
+	convert $$< $$@
 
 $(BUILD)/$(1)/a0/final.gds: $(BUILD)/$(1)/a0/final.def flow/steps/merge_gds.py
 	$$(PYTHON_EXE) flow/steps/merge_gds.py --def $$< --top $(1) --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt \

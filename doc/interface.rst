@@ -146,7 +146,7 @@ Core side, top
      - ``CTRL``
      - RW
      - 0x0
-     - bit 0 ``ENABLE``, bit 1 ``SWAP`` (config)
+     - bit 0 ``ENABLE``, bit 1 ``SWAP`` (config), bit 2 ``OFFSET`` (config, revision ``a1`` only)
    * - 0x014
      - ``STATUS``
      - RO
@@ -160,6 +160,14 @@ Core side, top
 A write to ``CTRL`` that changes ``SWAP`` while the block is not disabled and idle is refused whole.
 A write that sets ``ENABLE`` while a stream's geometry is not legal is refused whole.
 A write that clears ``ENABLE`` and leaves ``SWAP`` as it is is always taken.
+
+``OFFSET`` exists in revision ``a1``, the metal fix of the tape-out database; in the base, ECO, grade and ``a0`` revisions bit 2 reads 0 and a write to it is ignored.
+With ``OFFSET`` at 0 the DAC samples are two's complement.
+With ``OFFSET`` at 1 every 12-bit sample on ``dac_data`` is offset binary, its bit 11 inverted (the value plus 2048), in all 16 samples of the four lanes.
+``dac_valid``, ``dac_frame`` and the lanes' own outputs do not change.
+The inversion sits in front of the DAC registers, so ``dac_data`` still comes straight from registers and a taken write applies to samples registered from the next cycle on.
+Like ``SWAP``, a write that changes ``OFFSET`` while the block is not disabled and idle is refused whole, so that no frame changes format midway.
+A write that clears ``ENABLE`` and leaves ``SWAP`` and ``OFFSET`` as they are is always taken, so a disable must carry the current ``OFFSET``.
 Writes to ``ID``, ``BRIDGE``, ``STATUS`` and ``LEVEL`` are refused with ``PSLVERR``.
 
 Core side, framing (stream s at 0x100 + 0x40 * s)

@@ -5,6 +5,7 @@ Kirriemuir-MOD is the dual-polarization downlink modulator of a high-rate Earth-
 It takes two 64-bit AXI4-Stream frame streams from the mass-memory controller, builds physical-layer frames from them, and shapes four sample streams at one symbol per cycle: two carriers, each on polarizations X and Y.
 We close it in ASAP7 at 1.08 GHz (0.9259 ns) and take it to 1.125 GHz (888.8 ps, 1.12511 GHz) by timing ECO, so every lane runs at 1.08 GBd in the base revision and 1.125 GBd in the ECO revision.
 A faster speed grade of the same logic, 1.2 GHz (833.3 ps, 1.20005 GHz, revision ``1200``), is reached by a second timing ECO on the same routed databases (see Speed grade at 1.2 GHz).
+The tape-out database ``a0`` is the grade's layouts with spare cells, and ``a1`` is its first change of function in metal alone, ``CTRL.OFFSET`` (see Tape-out database and metal fix).
 
 The ports and registers, with the outcome wherever requests meet, are in the interface document (Kirriemuir-MOD interface).
 This document gives the function, the numbers that verification needs, and the physical plan.
@@ -391,6 +392,59 @@ The grade's configurations hold ``period_ns`` at most 0.8333 at every level and 
 The lane's inputs from the crossbar and the register file carry hold budgets in the grade, in place of 0: 4.2% of the period (35.0 ps) on ``in_valid`` and ``in_data``, and 2.4% (20.0 ps) on the ``cfg`` inputs, in func and, in ps, in shift.
 We set them from the earliest arrival that flat timing of release 1.0 gives at FF, 49.4 ps and 31.8 ps after the lane's mean register arrival, less 10 ps for the grade's rounds.
 The top must keep its earliest arrival at those pins at or above the budgets, which ``boundary-arrivals`` checks at SS and FF.
+
+Tape-out database and metal fix
+-------------------------------
+
+The grade's routed databases are the tape-out candidate, since they are the fastest signed-off layouts.
+Revision ``a0`` is those layouts at every level with groups of spare cells in their free sites, so that a later change of function can be made in metal alone.
+Revision ``a1`` is the first such change, made on ``a0``: ``CTRL.OFFSET``, which gives the DAC samples in offset binary (Kirriemuir-MOD interface, Registers).
+Both run at 833.3 ps with the grade's constraints, port budgets, the lane's input hold budgets and the grade's targets, and hold ``period_ns`` at most 0.8333 at every level and ``lane_rate_gbaud`` at least 1.2 at the top.
+
+Every group holds the same cells, chosen before the change and not for it, all RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied to
+   * - ``SDFHx1`` (the design's scan flop)
+     - 2
+     - low (D, SI, SE)
+   * - ``INVx2``, ``BUFx2``
+     - 2 each
+     - low
+   * - ``NAND2xp5``
+     - 2
+     - high
+   * - ``NOR2xp67``
+     - 2
+     - low
+   * - ``XOR2xp5``
+     - 2
+     - low
+   * - ``AO22x1``, ``AOI22xp5``, ``OAI22xp5``
+     - 1 each
+     - high
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - (the group's own ties)
+
+The kit has no ``NOR2xp5``, so the group takes ``NOR2xp67``, the nearest drive.
+Outputs are left open.
+The groups stand at about 25 um pitch over the rows that hold each level's own logic: 9 in a lane and 10 in the framing partition over the whole core, and 32 in the top, 14 along the north strip of DAC registers, 3 in each channel between lanes and 9 in the band under the lanes that holds the APB bridge, the register file and the alignment controller.
+The corners beside the framing partition hold no logic and get none.
+A grid point on a macro or within 2 um of one moves to the nearer side of it, and each cell takes the free sites nearest its group's point, in place of the fill there.
+Each spare flop takes its clock from the nearest ungated leaf of ``clk``, never a leaf behind a clock gate, which ticks only when its own registers load; the APB domain gets none.
+Spare flops are on no scan chain.
+Nothing of the grade moves, changes master or is removed, and each level's ``a0`` netlist is proved equal to the grade's with every compare point decided.
+The maps of the groups are doc/images/spares_lane.png, spares_framing.png and spares_modulator.png (made by ``make LEVEL-a0`` with scripts/spare_map.py).
+
+``a1`` changes only metal and vias on the top's ``a0`` layout: every cell, fill included, keeps its master and place, and the partitions are ``a0``'s.
+The ``OFFSET`` register is the spare flop ``spare_28_flop_0`` in the register file's region, on the ungated leaf of the idle counter, and it joins scan chain 39 between bits 0 and 1 of that counter, which makes the chain 122 flops long.
+Its next state, the refusal of a write that changes it while the block runs and its read-back use spares of groups 28 and 27, and each of the 16 sample sign bits passes an XOR of the strip's groups in front of its DAC register.
+The RTL, bench and model of ``a1`` are the released ones with the patches in eco/a1/ applied to a copy, and rtl/, tb/ and model/ stay as released.
 
 RTL freeze
 ----------

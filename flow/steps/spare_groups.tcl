@@ -35,6 +35,49 @@ proc spare_grid {regions pitch} {
     return $points
 }
 
+# A point on a macro or within 2 um of one moves west or east, whichever is nearer, to clear the
+# macros there, so that its group stays on one side of them rather than split around them.
+proc clear_of_macros {points} {
+    set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+    set halo 2.0
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                expr {double($value) / $unit}
+            }]
+        }
+    }
+    set cleared {}
+    foreach point $points {
+        lassign $point x y
+        set spans {}
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$y >= $y0 - $halo && $y <= $y1 + $halo} {
+                lappend spans [list [expr {$x0 - $halo}] [expr {$x1 + $halo}]]
+            }
+        }
+        set merged {}
+        foreach span [lsort -real -index 0 $spans] {
+            if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1]} {
+                lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+            } else {
+                lappend merged $span
+            }
+        }
+        foreach span $merged {
+            lassign $span west east
+            if {$x > $west && $x < $east} {
+                set x [expr {$x - $west <= $east - $x ? $west : $east}]
+            }
+        }
+        lappend cleared [list $x $y]
+    }
+    return $cleared
+}
+
 proc core_region {} {
     set unit [[ord::get_db_tech] getDbUnitsPerMicron]
     set core [[ord::get_db_block] getCoreArea]

@@ -49,7 +49,7 @@ set grade_area [instance_area standard]
 
 # GROUPS
 source flow/$::env(LEVEL)/spares.tcl
-set points [spare_grid [spare_regions] $::spare_pitch]
+set points [clear_of_macros [spare_grid [spare_regions] $::spare_pitch]]
 global_route -start_incremental
 set groups [place_spare_groups $points clk]
 report_spare_groups $spare_dir/spares.rpt $groups
