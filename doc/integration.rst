@@ -445,8 +445,8 @@ Chain lengths were read from build/lane/scan_chains.rpt, build/framing/scan_chai
    * - 38 to 40
      - top
      - ``clk``
-     - 121
-     - all three
+     - 121 (in revision ``a1`` chain 39 holds 122)
+     - all three (in ``a1`` chain 39 does not)
    * - 41
      - top
      - ``pclk``
@@ -480,7 +480,7 @@ The following figures therefore rest on the typical-only model and are estimates
 Views and revisions
 -------------------
 
-``make handoff`` builds the views of every revision into build/handoff/base, build/handoff/eco and build/handoff/1200.
+``make handoff`` builds the views of every revision into build/handoff/base, eco, 1200, a0 and a1.
 
 .. list-table::
    :header-rows: 1
@@ -519,6 +519,14 @@ Views and revisions
      - 833.3 ps (1.2 GHz)
      - a second timing ECO round on the routed base
      - build/handoff/1200
+   * - a0 (for tape-out)
+     - 833.3 ps (1.2 GHz)
+     - spare groups added to the grade's routed layouts
+     - build/handoff/a0
+   * - a1
+     - 833.3 ps (1.2 GHz)
+     - ``CTRL.OFFSET`` made in metal alone on the top's ``a0`` layout
+     - build/handoff/a1
 
 The ECO round sizes cells, swaps threshold voltages and adds buffers, with the clock nets left as they are, and stops if more than 4% of a level's instances would change.
 It adds no flops, and its sign-off holds the logic, pins, outline and clock tree to the routed base, so the outline, pins, supply pins, scan chains and clock roots above hold for both revisions.
@@ -527,3 +535,37 @@ At 888.8 ps the round changed no instance at any level, so those two revisions s
 The 1.2 GHz grade's round swapped cells to SLVT and took hold padding out of some lane inputs, in the lane and the framing partition only, so its partition views differ from the base revision's in timing but not in pins (runs/speed-grade-1200.rst).
 The grade's port budgets are the same shares of 833.3 ps: frame inputs and outputs 416.7 ps, DAC outputs 333.3 ps, APB unchanged.
 The sign-off state of each revision is kept in the README and under runs/.
+
+Tape-out revision and spare cells
+---------------------------------
+
+Revision ``a0`` is the one meant for tape-out: the 1.2 GHz grade's layouts with groups of spare cells, signed off at every level at 833.3 ps.
+Revision ``a1`` is its first metal fix, ``CTRL.OFFSET`` (Kirriemuir-MOD interface, Registers), which changes metal and vias of the top only and keeps the partitions of ``a0``.
+A chip that takes ``a1`` takes its top's GDS, netlist and views from build/handoff/a1 and the partitions' from the same folder, which holds ``a0``'s.
+
+Every group holds two ``SDFHx1``, two each of ``INVx2``, ``BUFx2``, ``NAND2xp5``, ``NOR2xp67`` and ``XOR2xp5``, one each of ``AO22x1``, ``AOI22xp5`` and ``OAI22xp5``, and its own ``TIEHIx1`` and ``TIELOx1``, all RVT.
+Inputs sit on the group's ties and outputs are open.
+Each spare flop is clocked from the nearest ungated leaf of ``clk`` and is on no scan chain, so a fix that uses one changes no clock net but must stitch it into a ``clk`` chain between two flops of its own leaf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Where
+     - Left after ``a1``
+   * - ``lane`` (each copy)
+     - 9 (``spare_00`` to ``spare_08``)
+     - 3 x 3 over the core
+     - all
+   * - ``framing``
+     - 10 (``spare_00`` to ``spare_09``)
+     - 5 x 2 over the core
+     - all
+   * - ``modulator``
+     - 32 (``spare_00`` to ``spare_31``)
+     - 14 along the DAC strip (``spare_00`` to ``spare_13``), 3 in each lane channel (``spare_14`` to ``spare_22``), 9 in the band under the lanes (``spare_23`` to ``spare_31``)
+     - 20 groups whole; ``a1`` used both XORs of ``spare_00``, 02, 04, 06, 07, 09, 11 and 13, a buffer of ``spare_03`` and ``spare_10``, a NOR2 and the AO22 of ``spare_27`` and 12 cells of ``spare_28``
+
+runs/spare-groups.txt (made by ``make spare-record``) lists every group's point and every cell's master and place, the leaf of each spare flop, and the spares that ``a1`` used.
+The maps are doc/images/spares_lane.png, spares_framing.png and spares_modulator.png.

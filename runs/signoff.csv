@@ -31,6 +31,22 @@ framing-1200,setup_slack_ns,0.005555
 framing-1200,synth_cells,10344
 framing-1200,timed_endpoints,11662
 framing-1200,wire_length_um,67870.4
+framing-a0,bench_cycles,22890
+framing-a0,bench_symbols_per_cycle,1
+framing-a0,bench_workload_end_ns,17080.1
+framing-a0,bench_workload_start_ns,9605.9
+framing-a0,cell_area_um2,1844.27
+framing-a0,core_area_um2,5399.03
+framing-a0,die_area_um2,5399.03
+framing-a0,excepted_endpoints,0
+framing-a0,exceptions,2
+framing-a0,hold_slack_ns,0.00752
+framing-a0,period_ns,0.8333
+framing-a0,power_mw,44.0872
+framing-a0,setup_slack_ns,0.0052
+framing-a0,synth_cells,10344
+framing-a0,timed_endpoints,11662
+framing-a0,wire_length_um,68023.7
 framing-eco,bench_cycles,22890
 framing-eco,bench_symbols_per_cycle,1
 framing-eco,bench_workload_end_ns,17080.1
@@ -79,6 +95,22 @@ lane-1200,setup_slack_ns,0.007977
 lane-1200,synth_cells,12324
 lane-1200,timed_endpoints,12284
 lane-1200,wire_length_um,70702.4
+lane-a0,bench_cycles,22890
+lane-a0,bench_symbols_per_cycle,1
+lane-a0,bench_workload_end_ns,17080.1
+lane-a0,bench_workload_start_ns,9605.9
+lane-a0,cell_area_um2,2283.97
+lane-a0,core_area_um2,5006.19
+lane-a0,die_area_um2,5006.19
+lane-a0,excepted_endpoints,0
+lane-a0,exceptions,2
+lane-a0,hold_slack_ns,0.008458
+lane-a0,period_ns,0.8333
+lane-a0,power_mw,29.408
+lane-a0,setup_slack_ns,0.008828
+lane-a0,synth_cells,12324
+lane-a0,timed_endpoints,12284
+lane-a0,wire_length_um,70832.5
 lane-eco,bench_cycles,22890
 lane-eco,bench_symbols_per_cycle,1
 lane-eco,bench_workload_end_ns,17080.1
@@ -131,6 +163,24 @@ modulator-1200,setup_slack_ns,0.070578
 modulator-1200,synth_cells,1319
 modulator-1200,timed_endpoints,3630
 modulator-1200,wire_length_um,70840.7
+modulator-a0,bench_cycles,22890
+modulator-a0,bench_symbols_per_cycle,1
+modulator-a0,bench_workload_end_ns,17080.1
+modulator-a0,bench_workload_start_ns,9605.9
+modulator-a0,cell_area_um2,546.648
+modulator-a0,core_area_um2,48191.9
+modulator-a0,die_area_um2,48191.9
+modulator-a0,excepted_endpoints,344
+modulator-a0,exceptions,16
+modulator-a0,hold_slack_ns,0.006715
+modulator-a0,lane_rate_gbaud,1.20005
+modulator-a0,max_delays_ns,10.8333
+modulator-a0,period_ns,0.8333
+modulator-a0,power_mw,163.243
+modulator-a0,setup_slack_ns,0.070623
+modulator-a0,synth_cells,1319
+modulator-a0,timed_endpoints,3630
+modulator-a0,wire_length_um,71638.6
 modulator-eco,bench_cycles,22890
 modulator-eco,bench_symbols_per_cycle,1
 modulator-eco,bench_workload_end_ns,17080.1
