@@ -314,11 +314,16 @@ proc report_change_paths {file} {
         report_checks -path_delay min -corner $corner -to [get_pins spare_28_flop_0/D] \
             -group_path_count 3 -fields {slew cap} -digits 1 >> $file
     }
-    set xor_outputs [get_pins -of_objects [get_cells spare_*_xor_*] -filter "direction == output"]
-    report_checks -path_delay max -corner [lindex $corners 0] -through $xor_outputs \
+    set sign_bits {}
+    foreach lane {0 1 2 3} {
+        foreach sample {0 1 2 3} {
+            lappend sign_bits [get_pins [format {u_dac_registers.dac_data\[%d\]$*/D} [expr {48 * $lane + 12 * $sample + 11}]]]
+        }
+    }
+    report_checks -path_delay max -corner [lindex $corners 0] -to $sign_bits \
         -group_path_count 16 -endpoint_path_count 1 -format end -digits 1 >> $file
     foreach corner $corners {
-        report_checks -path_delay min -corner $corner -through $xor_outputs \
+        report_checks -path_delay min -corner $corner -to $sign_bits \
             -group_path_count 16 -endpoint_path_count 1 -format end -digits 1 >> $file
     }
 }
