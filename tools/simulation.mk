@@ -6,6 +6,7 @@ SIMULATE = $(POPPY) sim --timescale 1ns/1ps --threads $(SIM_THREADS) --build-thr
 # The RTL and benches of the revision: a1 takes its patched copies.
 RTL_DIR ?= rtl
 TB_DIR ?= tb
+MODEL_DIR ?= model
 RTL_SOURCES = $(RTL_DIR)/shaper_coefficients_pkg.sv -y $(RTL_DIR) -y sim +libext+.sv
 NETLIST_SOURCES = -nospecify $(CELL_MODELS) sim/fakeregfile_128x64.sv
 
@@ -16,3 +17,7 @@ scan_shift_simulation = $(SIMULATE) $(NETLIST_SOURCES) +define+SCAN_TOP=$(1) \
 
 # Four-state reset run of the top: design sources, log.
 four_state_simulation = $(SIMULATE) $(1) $(TB_DIR)/four_state_tb.sv --top four_state_tb > $(2) 2>&1
+
+# One run of the top-level bench on the RTL at a test and seed of its own, outside sign-off's set.
+bench_run = $(SIMULATE) $(RTL_SOURCES) $(MODEL_DIR)/modulator_model_pkg.sv $(TB_DIR)/modulator_tb_pkg.sv \
+	$(TB_DIR)/modulator_tb.sv --top modulator_tb +test=$(1) +seed=$(2) +period_ns=0.9259 > $(3) 2>&1
