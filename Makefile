@@ -221,6 +221,7 @@ REVISION_SUFFIX := -a1
 REVISION_PERIOD := $(GRADE_CORE_PERIOD)
 RTL_DIR := $(A1_SOURCE)/rtl
 TB_DIR := $(A1_SOURCE)/tb
+MODEL_DIR := $(A1_SOURCE)/model
 else ifeq ($(REVISION),eco)
 LAYOUT_DIR = $(BUILD)/$(1)/eco
 REVISION_SUFFIX := -eco
@@ -292,6 +293,18 @@ scan-shift-case: $(CELL_MODELS) scripts/scan_chains.tcl tb/scan_shift_tb.sv test
 	fi
 	short=$$(awk '$$2 == "scan_in[3]" { print $$4 - 1 }' $(BUILD)/lane/scan_chains.rpt); \
 	grep -F "$(SCAN_CASE_MESSAGE)" $(SCAN_CASE)/shift.log | grep -F "the output follows the input at length $$short"
+
+# BENCH AT OTHER SEEDS
+# make bench-run TEST=widths SEED=4 runs one test of the top-level bench on the RTL with a seed
+# outside sign-off's twelve runs.
+TEST ?= workload
+SEED ?= 1
+
+.PHONY: bench-run
+bench-run:
+	mkdir -p $(DFT_BUILD)/bench-runs
+	$(call bench_run,$(TEST),$(SEED),$(DFT_BUILD)/bench-runs/$(TEST)_$(SEED).log); status=$$?; \
+	grep -E "^BENCH|^ERROR" $(DFT_BUILD)/bench-runs/$(TEST)_$(SEED).log | head -5; exit $$status
 
 # FOUR-STATE RESET
 # The top's RTL and its routed netlist, with the partitions' own netlists, from an unknown state

@@ -186,3 +186,33 @@ Bench runs are named by their ``+test`` plusarg.
      - minor
      - A bench of the framing partition alone checks its lane words against the model, its status and read-back in every defined cycle, and inputs that settle at 75% of the period; the interface now defines ``xbar<n>_data`` between words and the latency of ``status_idle``. It catches 6, 9 and 31. Mutant 7, a clock gate's clock inverted on one configuration register, shows at the ports only as ``status_geometry_ok`` one cycle early, whose latency the interface leaves free, and stays a listed weakness.
      - extra bench of the three framing configurations (runs/framing-mutants.rst)
+   * - 35
+     - A spare flop on a gated clock leaf cannot hold a new bit: near the register file the nearest leaf sits behind the register file's decode gate, which ticks only in the access cycle, and some lane grid points have a gated table or tap register as their nearest flop.
+     - serious
+     - Spare flops take the nearest leaf that the tree reaches from ``clk`` through buffers alone, and the ``a0`` record lists each one's leaf. The ``OFFSET`` register of ``a1`` is on ``clknet_leaf_36_clk``, an ungated leaf.
+     - ``a1``'s gate simulation of the patched bench and its ``equiv`` and ``rtl`` proofs (runs/metal-fix-a1.rst)
+   * - 36
+     - The nearest chain to a spare flop can be the APB chain or a synchronizer's pair, and a ``clk`` flop behind a ``pclk`` flop misses shift hold that the shift constraints hide, while one behind a synchronizer's first stage fails ``crossings``.
+     - serious
+     - The ``OFFSET`` register joins ``clk`` chain 39 between two flops of its own leaf (``idle_cycles[0]`` and ``[1]``), and the change script checks both their leaf and that one follows the other in the chain.
+     - ``a1``'s ``crossings`` and shift ``slack``, and the scan shift through chain 39 at 122 flops
+   * - 37
+     - The project's own scripts looked for every level under build/LEVEL/REVISION, took chain lengths from the base flow's stitch report and read rtl/, so they could not check ``a1``.
+     - serious
+     - For ``a1`` they take the partitions' ``a0`` layouts, the chain lengths from ``a1``'s own stitch report and the patched RTL and benches.
+     - ``make a1-scan-shift a1-four-state a1-hierarchy-checks a1-floorplan-checks`` and ``make a1-cases``
+   * - 38
+     - A refusal rule that refuses every write changing ``OFFSET`` while enabled would refuse a plain disable (0x0) with ``OFFSET`` at 1, so the block could not be stopped.
+     - minor
+     - A write that clears ``ENABLE`` and leaves ``SWAP`` and ``OFFSET`` as they are is always taken, and the patched bench's and model's ``CTRL`` writes carry bit 2.
+     - the patched bench, disabling with ``OFFSET`` at 1
+   * - 39
+     - The side of the inversion was left to timing, but ``equiv`` and ``rtl`` compare register by register, and an inversion after the DAC registers would also break the promise that ``dac_data`` comes straight from registers.
+     - minor
+     - The inversion sits in front of the DAC registers in the RTL and in the layout.
+     - ``a1``'s ``equiv``, ``rtl`` and ``slack``
+   * - 40
+     - The integration notes and the README did not say which revision is meant for tape-out.
+     - minor
+     - They name ``a0`` for tape-out and ``a1`` as its first metal fix, and give the spare map that a later fix would use.
+     - doc/integration.rst, Tape-out revision and spare cells

@@ -208,3 +208,23 @@ A short record of each decision is in the file named in the last column.
      - 0
      - as in the grade's first runs
      - release-1.1.rst
+   * - tape-out database a0
+     - lane, framing, modulator
+     - spare groups on the grade's layouts, sign-off PASS with --record
+     - 833.3: lane +8.8, framing +5.2, top +70.6
+     - 0
+     - lane +8.5, framing +7.5, top +6.7
+     - 0
+     - 0
+     - lane +17.45, framing +19.39, top +62.05 of spares
+     - tape-out-a0.rst
+   * - metal fix a1 (CTRL.OFFSET)
+     - modulator
+     - 32 spares rewired in metal, sign-off PASS with --record
+     - 833.3: top +70.4
+     - 0
+     - top +6.7
+     - 0
+     - 0
+     - unchanged from a0
+     - metal-fix-a1.rst
