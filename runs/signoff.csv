@@ -181,6 +181,24 @@ modulator-a0,setup_slack_ns,0.070623
 modulator-a0,synth_cells,1319
 modulator-a0,timed_endpoints,3630
 modulator-a0,wire_length_um,71638.6
+modulator-a1,bench_cycles,22890
+modulator-a1,bench_symbols_per_cycle,1
+modulator-a1,bench_workload_end_ns,17080.1
+modulator-a1,bench_workload_start_ns,9605.9
+modulator-a1,cell_area_um2,546.648
+modulator-a1,core_area_um2,48191.9
+modulator-a1,die_area_um2,48191.9
+modulator-a1,excepted_endpoints,344
+modulator-a1,exceptions,16
+modulator-a1,hold_slack_ns,0.006692
+modulator-a1,lane_rate_gbaud,1.20005
+modulator-a1,max_delays_ns,10.8333
+modulator-a1,period_ns,0.8333
+modulator-a1,power_mw,163.249
+modulator-a1,setup_slack_ns,0.070398
+modulator-a1,synth_cells,1339
+modulator-a1,timed_endpoints,3634
+modulator-a1,wire_length_um,72622.9
 modulator-eco,bench_cycles,22890
 modulator-eco,bench_symbols_per_cycle,1
 modulator-eco,bench_workload_end_ns,17080.1

@@ -101,7 +101,11 @@ A first run also excepted the fill (``FILLER_*``) and failed, since the ``placem
 Timing, clock, power and IR, before and after
 ---------------------------------------------
 
-Grade from its sign-off runs in runs/signoff.csv; ``a0`` from the ``--record`` runs of lane-a0, framing-a0 and modulator-a0 (all SIGNOFF PASS) and from ``make 1200-hierarchy-checks`` and ``make a0-hierarchy-checks`` on the same layouts.
+Grade from its sign-off runs in runs/signoff.csv; ``a0`` from the ``--record`` runs of lane-a0, framing-a0 and modulator-a0 and from ``make 1200-hierarchy-checks`` and ``make a0-hierarchy-checks`` on the same layouts::
+
+    SIGNOFF PASS lane-a0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS framing-a0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS modulator-a0: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
