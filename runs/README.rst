@@ -228,3 +228,13 @@ A short record of each decision is in the file named in the last column.
      - 0
      - unchanged from a0
      - metal-fix-a1.rst
+   * - release 1.2
+     - lane, framing, modulator, five revisions
+     - sign-off PASS with --release on 13 configurations, hand-off of five revisions
+     - as recorded for each revision (figures equal)
+     - 0
+     - as recorded
+     - 0
+     - 0
+     - as recorded
+     - release-1.2.rst

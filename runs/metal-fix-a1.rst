@@ -78,7 +78,7 @@ modulator-a1 gave SIGNOFF PASS with ``--record`` on the final patches: equiv and
     SIGNOFF PASS modulator-a1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 A first run, on an earlier version of the bench patch, passed as well; the bench patch then grew by the format checks in saturation, widths and core_reset, and this run replaced it.
-Its mutant run leaves 7 (framing reader), 91 and 94 (control) as survivors, within the bar; none lies in the new logic.
+Its mutant run leaves 7 (framing reader), 91 and 94 (control) as survivors, within the bar; they are the released top's survivors 6, 91 and 94 (the patch moves the numbering), and none lies in the new logic.
 
 .. list-table::
    :header-rows: 1
