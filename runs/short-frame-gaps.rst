@@ -13,8 +13,13 @@ The frame starts are 18 cycles apart: frames of 2 lane words (16 symbols, the sh
 The design review's first finding asks for back-to-back frames with no symbols between them, and the bench's ``widths`` run holds every continuous stream to that.
 sign-off's ``widths`` run (seed 2) draws no 2-word frame and passes.
 
-Of seeds 2, 4, 8, 9, 12 and 13 to 28 in the simulator, seeds 4, 27 and 28 fail this way and the rest pass; a Verilator build of the same bench failed at seeds 4, 8, 9 and 12, since the two simulators draw different streams from one seed.
+Of seeds 2, 4, 8, 9, 12 and 13 to 28 in the simulator, seeds 4, 27 and 28 fail this way and the rest pass; a Verilator build of the same bench, run at seeds 2, 4 and 8, failed at 4 and 8, so the two simulators do not draw the same streams from one seed.
 With ``REVISION=a1`` the patched sources fail seeds 4, 27 and 28 in the same way.
 
-Not done: the cause is not diagnosed. Frames of 3 words or more were not seen to leave a gap, which points at a per-frame latency (the frame start's release or the builder's start, which the specification puts three cycles after the payload's last word) that a 16-cycle frame does not hide.
-A fix changes the RTL, and with it every layout, so it is left for a later release; every released revision, ``a0`` and ``a1`` carry the gap for 2-word frames.
+A waveform of the failing run (the simulator's ``-vcd`` on the same command) shows where the time goes.
+Near the first error both sources have sent their packets and ``s1_axis_tready`` stays high, so every packet is already in the ingress buffer, and the framing partition's outputs to lanes 2 and 3 carry 2-word bursts alternately, one every 9 cycles (``xbar2_valid`` at 25,594, 25,610, 25,627 and 25,644 ns, ``xbar3_valid`` 8 to 9 cycles after each).
+Each lane thus gets a 2-word frame every 18 cycles, while it sends one in 16, so the lanes run dry and every frame is followed by 2 idle cycles.
+The stream's cost is 9 cycles a frame, 2 of them writing words; a carrier whose lanes take 2-word frames needs one every 8 cycles, while 3-word frames allow 12.
+The per-frame start cost of the stream (the builder starts a frame three cycles after the word that completes its payload, and the reader's buffer reads come before that) is the cause we see; which of its stages to shorten is not worked out.
+
+A fix changes the framing partition's RTL, and with it every layout, so it is left for a later release; every released revision, ``a0`` and ``a1`` carry the gap for 2-word frames.
