@@ -192,6 +192,28 @@ $(A1_SOURCE)/applied: $(A1_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.f model/*.s
 # The copied sources are made by the patch step.
 $(A1_SOURCE)/rtl/%.sv $(A1_SOURCE)/tb/%.sv $(A1_SOURCE)/model/%.sv: $(A1_SOURCE)/applied ;
 
+# REVISION a2: THE PATCHED SOURCES
+# a2 fixes the 2-word frame rate in the framing partition. Its patches in eco/a2/ apply after a1's to
+# a copy of rtl/, tb/, model/ and the framing partition's bench, which only the a2 designs and
+# configurations name.
+A2_SOURCE := $(BUILD)/a2/source
+A2_PATCHES := $(sort $(wildcard eco/a2/*.patch))
+
+.PHONY: a2-source
+a2-source: $(A2_SOURCE)/applied
+
+$(A2_SOURCE)/applied: $(A1_PATCHES) $(A2_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.f model/*.sv tests/framing/*.sv)
+	rm -rf $(A2_SOURCE)
+	mkdir -p $(A2_SOURCE)/tests
+	cp -r rtl tb model $(A2_SOURCE)/
+	cp -r tests/framing $(A2_SOURCE)/tests/
+	for patch in $(A1_PATCHES) $(A2_PATCHES); do \
+	    patch -d $(A2_SOURCE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	sha256sum $(A1_PATCHES) $(A2_PATCHES) > $@
+
+$(A2_SOURCE)/rtl/%.sv $(A2_SOURCE)/tb/%.sv $(A2_SOURCE)/model/%.sv $(A2_SOURCE)/tests/framing/%.sv: $(A2_SOURCE)/applied ;
+
 # The patched RTL of the top, synthesised as the base revision's was, is a1's reference netlist.
 $(BUILD)/modulator/a1/synth.v: SYNTH_TOP = modulator
 $(BUILD)/modulator/a1/synth.v: SYNTH_FILES = $(call design_files,modulator-a1)
