@@ -225,6 +225,27 @@ $(BUILD)/modulator/a1/synth.hash: $(call design_files,modulator-a1) designs/modu
 		constraints/modulator/func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(content_hash)
 
+# The patched RTL of the framing partition, synthesised as the base revision's was, is a2's reference
+# netlist for the framing partition; the top's is the patched top's.
+$(BUILD)/framing/a2/synth.v: SYNTH_TOP = framing
+$(BUILD)/framing/a2/synth.v: SYNTH_FILES = $(call design_files,framing-a2)
+$(BUILD)/framing/a2/synth.v: SYNTH_RESETS = $(call design_resets,framing)
+$(BUILD)/framing/a2/synth.v: SYNTH_SDC = constraints/framing/func.sdc
+$(BUILD)/framing/a2/synth.hash: STAGE_SETTINGS = $(SYNTH_CORE_PERIOD)
+$(BUILD)/framing/a2/synth.hash: $(call design_files,framing-a2) designs/framing-a2.json \
+		constraints/framing/func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(content_hash)
+
+$(BUILD)/modulator/a2/synth.v: SYNTH_TOP = modulator
+$(BUILD)/modulator/a2/synth.v: SYNTH_FILES = $(call design_files,modulator-a2)
+$(BUILD)/modulator/a2/synth.v: SYNTH_RESETS = $(call design_resets,modulator)
+$(BUILD)/modulator/a2/synth.v: SYNTH_SDC = constraints/modulator/func.sdc
+$(BUILD)/modulator/a2/synth.v: SYNTH_BLACKBOXES = $(PARTITIONS)
+$(BUILD)/modulator/a2/synth.hash: STAGE_SETTINGS = $(SYNTH_CORE_PERIOD) $(PARTITIONS)
+$(BUILD)/modulator/a2/synth.hash: $(call design_files,modulator-a2) designs/modulator-a2.json \
+		constraints/modulator/func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(content_hash)
+
 # REVISION
 # The netlist simulations and hierarchy checks take the base revision's layouts, or with
 # REVISION=eco those of the ECO stage, timed at the ECO period, with reports in folders of their own.
@@ -546,6 +567,76 @@ $(BUILD)/modulator/a1/final.gds: $(BUILD)/modulator/a1/final.def flow/steps/merg
 	$(PYTHON_EXE) flow/steps/merge_gds.py --def $< --top modulator --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(KIT_LEFS) $(BLOCK_LEFS) --gds $(KIT_GDS) $(BLOCK_GDS) --allow-empty 'fakeregfile_.*' \
 	    --out $@ > $(@D)/merge_gds.log 2>&1 || (tail -20 $(@D)/merge_gds.log; exit 1)
+
+# REVISION a2: THE 2-WORD FRAME RATE
+# a2 makes its framing change on a0's routed framing partition. The count comes first: the
+# registers whose next state changes (a proof of the released synthesis against the patched one),
+# their new fan-in on the spare masters, and the spare groups near each stream's logic. A change
+# that fits is made in metal alone, routed on the lowest layers that route it clean.
+A2_LAYER_TRIES := M2-M3 M2-M4 M2-M5
+
+.PHONY: framing-a2 modulator-a2
+framing-a2: $(BUILD)/framing/a2/final.gds $(BUILD)/framing/a2/changed_layers.rpt $(BUILD)/framing/a2/abstract/views.done
+
+$(BUILD)/framing/a2/count.rpt: $(BUILD)/framing/a2/count/proof.json $(BUILD)/framing/a0/final.v \
+		$(BUILD)/framing/a0/final.def scripts/eco_count.py
+	python3 scripts/eco_count.py --netlist $(BUILD)/framing/a0/final.v --def $(BUILD)/framing/a0/final.def \
+	    --spares $(BUILD)/framing/a0/spares.rpt --proof $< --proof-log $(BUILD)/framing/a2/count/equivalence/eqcheck.log \
+	    --libraries $(EQUIVALENCE_LIBRARIES) --report $@.next --nets $(BUILD)/framing/a2/change_nets.tcl
+	mv $@.next $@
+
+$(BUILD)/framing/a2/change_nets.tcl: $(BUILD)/framing/a2/count.rpt ;
+
+$(BUILD)/framing/a2.hash: private STAGE_SETTINGS = $(GRADE_CORE_PERIOD) $(A2_LAYER_TRIES)
+$(BUILD)/framing/a2.hash: $(BUILD)/framing/a0/final.odb $(BUILD)/framing/a0/final.spef \
+		$(BUILD)/framing/a2/change_nets.tcl $(flow_library) flow/steps/metal_eco.tcl flow/steps/eco_repair.tcl \
+		scripts/changed_layers.py \
+		flow/framing/setup.tcl flow/framing/a2.tcl constraints/framing/func.sdc FORCE
+	$(content_hash)
+
+$(BUILD)/framing/a2/final.def: $(BUILD)/framing/a2/final.odb ;
+$(BUILD)/framing/a2/final.v: $(BUILD)/framing/a2/final.odb ;
+$(BUILD)/framing/a2/final.sdc: $(BUILD)/framing/a2/final.odb ;
+$(BUILD)/framing/a2/final.spef: $(BUILD)/framing/a2/final.odb ;
+
+$(BUILD)/framing/a2/final.gds: $(BUILD)/framing/a2/final.def flow/steps/merge_gds.py
+	$(PYTHON_EXE) flow/steps/merge_gds.py --def $< --top framing --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(KIT_LEFS) --gds $(KIT_GDS) --allow-empty 'fakeregfile_.*' \
+	    --out $@ > $(@D)/merge_gds.log 2>&1 || (tail -20 $(@D)/merge_gds.log; exit 1)
+
+$(BUILD)/framing/a2/changed_layers.rpt: $(BUILD)/framing/a0/final.def $(BUILD)/framing/a2/final.def \
+		scripts/changed_layers.py
+	python3 scripts/changed_layers.py $(BUILD)/framing/a0/final.def $(BUILD)/framing/a2/final.def $@.next
+	mv $@.next $@
+
+$(BUILD)/framing/a2/abstract.hash: private STAGE_SETTINGS = $(GRADE_CORE_PERIOD)
+$(BUILD)/framing/a2/abstract.hash: $(BUILD)/framing/a2/final.odb $(BUILD)/framing/a2/final.v \
+		$(BUILD)/framing/a2/final.sdc flow/lib/design.tcl flow/steps/abstract.tcl flow/framing/setup.tcl \
+		constraints/framing/func.sdc FORCE
+	$(content_hash)
+
+# The top keeps a1's layout; only its GDS is merged anew, with framing a2's GDS in place of a0's.
+A2_TOP_FILES := final.odb final.def final.v final.sdc final.spef scan_chains.rpt
+modulator-a2: $(BUILD)/modulator/a2/final.gds $(BUILD)/modulator/a2/synth.v $(BUILD)/modulator/a2/framing_cell.rpt
+
+$(addprefix $(BUILD)/modulator/a2/,$(A2_TOP_FILES)): $(BUILD)/modulator/a2/%: $(BUILD)/modulator/a1/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD)/modulator/a2/final.gds: BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef)
+$(BUILD)/modulator/a2/final.gds: BLOCK_GDS = $(BUILD)/lane/a0/final.gds $(BUILD)/framing/a2/final.gds
+$(BUILD)/modulator/a2/final.gds: $(BUILD)/modulator/a2/final.def flow/steps/merge_gds.py \
+		$(BUILD)/lane/a0/final.gds $(BUILD)/framing/a2/final.gds
+	$(PYTHON_EXE) flow/steps/merge_gds.py --def $< --top modulator --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(KIT_LEFS) $(BLOCK_LEFS) --gds $(KIT_GDS) $(BLOCK_GDS) --allow-empty 'fakeregfile_.*' \
+	    --out $@ > $(@D)/merge_gds.log 2>&1 || (tail -20 $(@D)/merge_gds.log; exit 1)
+
+# The framing cell in a2's top GDS must be framing a2's and not a0's.
+$(BUILD)/modulator/a2/framing_cell.rpt: $(BUILD)/modulator/a2/final.gds $(BUILD)/framing/a2/final.gds \
+		$(BUILD)/framing/a0/final.gds scripts/compare_cell.py
+	$(PYTHON_EXE) scripts/compare_cell.py --top $< --cell framing --same $(BUILD)/framing/a2/final.gds \
+	    --differs $(BUILD)/framing/a0/final.gds > $@.next
+	mv $@.next $@
 
 # HIERARCHY CHECKS
 # Every level's routed netlist and parasitics, read under the top with each partition copy at its

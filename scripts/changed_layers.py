@@ -50,7 +50,7 @@ def via_layer(name, bottom):
     return "via on " + bottom
 
 
-def main(before_path, after_path, report_path):
+def main(before_path, after_path, report_path, within=None):
     before_components, before_nets, before_special = sections(before_path)
     after_components, after_nets, after_special = sections(after_path)
     faults = []
@@ -65,14 +65,23 @@ def main(before_path, after_path, report_path):
     new = statements(after_nets)
     layers = defaultdict(int)
     changed = []
+    net_layers = {}
     for name in sorted(set(old) | set(new)):
         old_wires = wires(old.get(name, ""))
         new_wires = wires(new.get(name, ""))
         if old_wires == new_wires:
             continue
         changed.append(name)
+        net_layers[name] = sorted({layer for layer, _ in old_wires ^ new_wires})
         for layer, _ in old_wires ^ new_wires:
             layers[layer] += 1
+    # A range such as M2-M3 allows its metals, the vias between them and the vias down to the pins.
+    if within:
+        bottom, top = (int(end.lstrip("M")) for end in within.split("-"))
+        outside = [layer for layer in layers
+                   if not (bottom <= int(layer[1:]) <= top if layer[0] == "M" else bottom - 1 <= int(layer[1:]) < top)]
+        if outside:
+            faults.append("layers %s lie outside %s" % (" ".join(sorted(outside)), within))
     with open(report_path, "w") as report:
         report.write("nets with other wires %d\n" % len(changed))
         for layer in sorted(layers, key=lambda name: (name[0] == "V", int(re.sub(r"\D", "", name) or 0))):
@@ -80,7 +89,7 @@ def main(before_path, after_path, report_path):
         for fault in faults:
             report.write("FAIL %s\n" % fault)
         for name in changed:
-            report.write("net %s\n" % name)
+            report.write("net %s %s\n" % (name, " ".join(net_layers[name])))
     print("changed layers: %d nets, layers %s" % (len(changed), " ".join(sorted(layers))))
     for fault in faults:
         print("FAIL " + fault)
@@ -88,4 +97,4 @@ def main(before_path, after_path, report_path):
 
 
 if __name__ == "__main__":
-    sys.exit(main(*sys.argv[1:4]))
+    sys.exit(main(*sys.argv[1:5]))

@@ -1,31 +1,74 @@
 --- a/rtl/framing_builder.sv
 +++ b/rtl/framing_builder.sv
-@@ -80,10 +80,14 @@
+@@ -19,6 +19,7 @@
+   output logic        packet_start,
+   output logic        frame_start,
+   input  logic        window_ready,
++  input  logic        window_ready_next,
+   input  logic [39:0] symbols,
+   output logic        payload_step,
+   output logic        advance,
+@@ -98,7 +99,9 @@
  
-   // FRAME START
-   // A Y frame owed after enable falls is taken from a buffered payload,
--  // or else sent at once as a fill frame.
-+  // or else sent at once as a fill frame. A packet frame may also start in
-+  // the cycle that ends the one before, so that a 2-word frame costs the
-+  // stream no more than the reader's 8 cycles; the next frame's lane is
-+  // then the complement of the ending frame's.
-   assign timeout_reached = wait_cycles >= fill_timeout;
--  assign packet_start = state == BUILD_WAIT && geometry_legal && payload_ready
--                        && (enable || polarization);
-+  assign packet_start = geometry_legal && payload_ready
-+                        && (state == BUILD_WAIT && (enable || polarization)
-+                            || frame_end && (enable || !polarization));
-   assign fill_start = state == BUILD_WAIT && geometry_legal && !payload_ready
-                       && polarization && (!enable || timeout_reached);
-   assign frame_start = packet_start || fill_start;
-@@ -122,7 +126,9 @@
+   // FRAME STATE
+   // A packet frame holds its header until the gearbox window is full, so
+-  // that the frame leaves one word a cycle with no gap.
++  // that the frame leaves one word a cycle with no gap. The header may go
++  // out in the cycle that fills the window, since no payload word leaves
++  // before the next one.
+   always_ff @(posedge clk) begin
+     if (reset) begin
+       state <= BUILD_WAIT;
+@@ -112,7 +115,7 @@
            end
          end
-         BUILD_PAYLOAD: begin
--          if (frame_end) begin
-+          if (packet_start) begin
-+            state <= BUILD_PRIME;
-+          end else if (frame_end) begin
-             state <= BUILD_WAIT;
-           end else if (emit_payload && pilot_due) begin
-             state <= BUILD_PILOT;
+         BUILD_PRIME: begin
+-          if (window_ready) begin
++          if (window_ready_next) begin
+             state <= BUILD_HEADER;
+           end
+         end
+--- a/rtl/framing_gearbox.sv
++++ b/rtl/framing_gearbox.sv
+@@ -7,6 +7,7 @@
+   input  logic        advance,
+   input  logic        step,             // a payload lane word leaves the window
+   output logic        ready,
++  output logic        ready_next,       // ready now, or full at the next edge with no step
+   input  logic        queue_valid,
+   input  logic        queue_last,
+   input  logic [63:0] queue_data,
+@@ -43,6 +44,7 @@
+   assign fill_high = available && (shift || (!step && loaded == 2'd1));
+   assign queue_pop = (fill_low || fill_high) && !zero_fill;
+   assign ready = loaded == 2'd2;
++  assign ready_next = ready || (loaded == 2'd1 && available);
+ 
+   always_ff @(posedge clk) begin
+     if (reset || frame_start) begin
+--- a/rtl/framing_stream.sv
++++ b/rtl/framing_stream.sv
+@@ -54,6 +54,7 @@
+   logic        queue_pop;
+ 
+   logic        window_ready;
++  logic        window_ready_next;
+   logic        payload_step;
+   logic        advance;
+   logic [39:0] symbols;
+@@ -116,6 +117,7 @@
+     .advance     (advance),
+     .step        (payload_step),
+     .ready       (window_ready),
++    .ready_next  (window_ready_next),
+     .queue_valid (queue_valid),
+     .queue_last  (queue_last),
+     .queue_data  (queue_data),
+@@ -143,6 +145,7 @@
+     .packet_start      (packet_start),
+     .frame_start       (frame_start),
+     .window_ready      (window_ready),
++    .window_ready_next (window_ready_next),
+     .symbols           (symbols),
+     .payload_step      (payload_step),
+     .advance           (advance),

@@ -200,8 +200,18 @@ foreach name [lsort -dictionary $touched] {
 close $channel
 puts "change: [dict size $::used_spares] spares used, [llength $touched] nets routed again"
 
-set_routing_layers -signal $::routing_layers
+# A change may be routed on fewer layers than the level's, lowest first, since each layer it
+# touches is a mask of its own. Only the global routes of the touched nets are held to those
+# layers: the detailed router keeps the level's range, or it would route anew every net that has
+# wires above it.
+set change_layers $::routing_layers
+if {[info exists ::env(CHANGE_LAYERS)]} {
+    set change_layers $::env(CHANGE_LAYERS)
+}
+puts "change: global routes on $change_layers"
+set_routing_layers -signal $change_layers
 global_route -end_incremental -congestion_report_file $change_dir/congestion.rpt
+set_routing_layers -signal $::routing_layers
 
 set violation_report $change_dir/route_drc.rpt
 detailed_route -output_drc $violation_report -verbose 1
