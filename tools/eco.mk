@@ -36,6 +36,49 @@ $(BUILD)/modulator/a1/final.odb: $(BUILD)/modulator/a1.hash
 	$(LAYPNR) -exit flow/steps/metal_eco.tcl > $(@D)/metal_eco.log 2>&1 || { tail -30 $(@D)/metal_eco.log; exit 1; }; \
 	echo "metal_eco $$(($$(date +%s) - start)) s" > $(@D)/metal_eco.time
 
+# a2: the 2-word frame rate on the framing partition's a0 layout, tried on the fewest routing layers
+# first; each try is a session of its own, and the first that routes clean and changes no layer
+# outside its range is kept.
+$(BUILD)/framing/a2/final.odb: $(BUILD)/framing/a2.hash
+	@mkdir -p $(@D)
+	@rm -f $@ $(@D)/layer_tries.rpt
+	@start=$$(date +%s); \
+	for layers in $(A2_LAYER_TRIES); do \
+	  echo "LEVEL=framing REVISION=a2 CHANGE_LAYERS=$$layers $(LAYPNR) -exit flow/steps/metal_eco.tcl"; \
+	  if LEVEL=framing REVISION=a2 CHANGE_LAYERS=$$layers CHANGE_NETS=$(BUILD)/framing/a2/change_nets.tcl \
+	      PNR_THREADS=$(PNR_THREADS) REPAIR_CORE_PERIOD=$(GRADE_CORE_PERIOD) \
+	      $(LAYPNR) -exit flow/steps/metal_eco.tcl > $(@D)/metal_eco_$$layers.log 2>&1; then \
+	    if python3 scripts/changed_layers.py $(BUILD)/framing/a0/final.def $(@D)/final.def \
+	        $(@D)/changed_layers_$$layers.rpt $$layers > $(@D)/changed_layers_$$layers.log; then \
+	      echo "$$layers: routed clean within its layers" >> $(@D)/layer_tries.rpt; break; \
+	    fi; \
+	    echo "$$layers: routed clean, but $$(grep FAIL $(@D)/changed_layers_$$layers.log)" >> $(@D)/layer_tries.rpt; \
+	  else \
+	    echo "$$layers: $$(grep -m1 -E "route check|ERROR|Error" $(@D)/metal_eco_$$layers.log | cut -c1-160)" >> $(@D)/layer_tries.rpt; \
+	  fi; \
+	  rm -f $@; \
+	done; \
+	cat $(@D)/layer_tries.rpt; \
+	test -f $@ || { echo "no routing-layer range routed the change clean"; exit 1; }; \
+	echo "metal_eco $$(($$(date +%s) - start)) s" > $(@D)/metal_eco.time
+
+# The count starts from a proof of the released synthesis against the patched one, which must
+# differ; its log lists every differing register.
+$(BUILD)/framing/a2/count/proof.json: $(BUILD)/framing/synth.v $(BUILD)/framing/a2/synth.v
+	rm -rf $(@D)
+	mkdir -p $(@D)/equivalence
+	cp $(BUILD)/framing/synth.v $(@D)/equivalence/released.v
+	cp $(BUILD)/framing/a2/synth.v $(@D)/equivalence/patched.v
+	{ echo "input_paths: [equivalence/released.v, equivalence/patched.v]"; \
+	  echo "verilog_design1_top: framing"; echo "verilog_design2_top: framing"; \
+	  echo "liberty_files: [$(call quoted_list,$(EQUIVALENCE_LIBRARIES))]"; \
+	  echo "registers: paired"; echo "clock: clk"; echo "threads: $(PNR_THREADS)"; echo "budget_wall_s: 600"; \
+	  echo "max_reported_differences: 1000"; \
+	  echo "report_json: equivalence/report.json"; echo "log_file: equivalence/eqcheck.log"; } > $(@D)/equivalence/job.yaml
+	cd $$(realpath $(@D)) && $(EQCHECK) --config equivalence/job.yaml > equivalence/run.log 2>&1; \
+	    status=$$?; test $$status -eq 1 || { echo "the proof of the two syntheses ended with $$status, not a difference"; exit 1; }
+	cp $(@D)/equivalence/report.json $@
+
 # Views of a partition's grade or a0 layout, one session for each corner, as for the base revision.
 define revision_views
 $(BUILD)/%/$(1)/abstract/views.done: $(BUILD)/%/$(1)/abstract.hash
@@ -48,7 +91,7 @@ $(BUILD)/%/$(1)/abstract/views.done: $(BUILD)/%/$(1)/abstract.hash
 	cp $(BUILD)/$$*/$(1)/final.sdc $$(@D)/$$*.sdc
 	sha256sum $$(@D)/*.lef $$(@D)/*.lib $$(@D)/*.spef $$(@D)/$$*.v $$(@D)/$$*.sdc > $$@
 endef
-$(foreach revision,1200 a0,$(eval $(call revision_views,$(revision))))
+$(foreach revision,1200 a0 a2,$(eval $(call revision_views,$(revision))))
 
 # An ECO netlist is proved equal to its reference, register by register and with no input held, so
 # that scan is compared too: eco and 1200 to the base revision's routed netlist, and a0 to the
