@@ -13,6 +13,7 @@ GRADE_CORE_PERIOD := 833.3
 include tools/tools.mk
 include tools/simulation.mk
 include tools/eco.mk
+include tools/regress.mk
 
 PARTITIONS := lane framing
 LEVELS := $(PARTITIONS) modulator
