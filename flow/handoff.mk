@@ -13,6 +13,7 @@ HANDOFF_MODES := func shift
 SUPPLY_LAYER.lane := M5
 SUPPLY_LAYER.framing := M5
 SUPPLY_LAYER.modulator := M9
+HANDOFF_CHECKS.a2 := handoff-a2-checks
 
 .PHONY: handoff handoff-revision handoff-views timing-groups timing-groups-case compare-top-view top-view-comparison
 
@@ -22,10 +23,11 @@ handoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory REVISION=1200 handoff-revision
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory REVISION=a0 handoff-revision
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory REVISION=a1 handoff-revision
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory REVISION=a2 handoff-revision
 
 handoff-views: $(HANDOFF_LOG_DIR)/modulator.views
 
-handoff-revision: handoff-views timing-groups
+handoff-revision: handoff-views timing-groups $(HANDOFF_CHECKS.$(REVISION))
 	cd $(HANDOFF_REVISION_DIR) && find . -type f ! -name MANIFEST | LC_ALL=C sort | xargs sha256sum > MANIFEST
 	@echo "$(HANDOFF_REVISION_DIR): $$(wc -l < $(HANDOFF_REVISION_DIR)/MANIFEST) files in MANIFEST"
 
@@ -80,7 +82,7 @@ plain_sdc = sed -e '/^\# \(generated-by\|libraries\):/d' -e 's/ -library [^ ]*//
 
 # The base revision hands over the partitions' views that the top was built on. An ECO revision's
 # views are made again from its ECO databases at its period, whether or not its round changed cells;
-# a1's partitions are a0's.
+# a1's partitions are a0's; a2's lanes are a0's and its framing partition a2's.
 ifneq ($(REVISION),base)
 $(HANDOFF_LOG_DIR)/%.views: $(HANDOFF_LOG_DIR)/%.inputs
 	$(call handoff_views,$(HANDOFF_REVISION_DIR)/$*,$*,)
@@ -134,6 +136,18 @@ define handoff_readme
 	echo "register, and driving cells name no library, so that one file serves every corner. They need no helper procedures."; \
 	}
 endef
+
+# CHECKS OF a2
+# a2's top GDS must hold framing a2's layout and not a0's, and the spare cells left after a1 and
+# a2 go with the views.
+.PHONY: handoff-a2-checks
+handoff-a2-checks: scripts/compare_cell.py
+	$(call require_netlists,$(BUILD)/modulator/a2/final.gds $(BUILD)/framing/a2/final.gds $(BUILD)/framing/a0/final.gds)
+	mkdir -p $(HANDOFF_REVISION_DIR)/checks
+	$(PYTHON_EXE) scripts/compare_cell.py --top $(BUILD)/modulator/a2/final.gds --cell framing \
+	    --same $(BUILD)/framing/a2/final.gds --differs $(BUILD)/framing/a0/final.gds \
+	    > $(HANDOFF_REVISION_DIR)/checks/framing_cell.rpt
+	cp runs/spare-groups.txt $(HANDOFF_REVISION_DIR)/checks/spare-groups.txt
 
 # TIMING BY GROUP
 # The revision's routed levels under the top, one corner a session, with reports beside the views.

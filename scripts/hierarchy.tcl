@@ -15,6 +15,25 @@ proc fail {check text} {
     incr ::faults
 }
 
+# PARTITION_REVISION names one revision for every partition, or one for each as LEVEL=REVISION
+# pairs (a2 takes a0's lanes and a2's framing partition).
+proc partition_revision {level fallback} {
+    if {![info exists ::env(PARTITION_REVISION)]} {
+        return $fallback
+    }
+    set revisions $::env(PARTITION_REVISION)
+    if {[string first = $revisions] < 0} {
+        return $revisions
+    }
+    foreach pair $revisions {
+        lassign [split $pair =] name revision
+        if {$name eq $level} {
+            return $revision
+        }
+    }
+    error "PARTITION_REVISION names no revision for $level"
+}
+
 # A level's final netlist or parasitics, of the base revision or of the revision that REVISION
 # names, the partitions' of PARTITION_REVISION where that is set (a1 keeps a0's partitions);
 # NETLIST_LEVEL or PARASITICS_LEVEL in the environment names another file in their place.
@@ -24,8 +43,8 @@ proc level_file {level kind} {
         return $::env($variable)
     }
     set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
-    if {$level ne $::top && [info exists ::env(PARTITION_REVISION)]} {
-        set revision $::env(PARTITION_REVISION)
+    if {$level ne $::top} {
+        set revision [partition_revision $level $revision]
     }
     set layout build/$level
     if {$revision ne "base"} {

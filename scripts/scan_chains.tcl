@@ -7,9 +7,28 @@ set layout ""
 if {[info exists ::env(REVISION)] && $::env(REVISION) ne "base"} {
     set layout /$::env(REVISION)
 }
-set partition_layout $layout
-if {[info exists ::env(PARTITION_REVISION)] && $::env(PARTITION_REVISION) ne "base"} {
-    set partition_layout /$::env(PARTITION_REVISION)
+# PARTITION_REVISION names one revision for every partition, or one for each as LEVEL=REVISION
+# pairs (a2 takes a0's lanes and a2's framing partition).
+proc partition_revision {level fallback} {
+    if {![info exists ::env(PARTITION_REVISION)]} {
+        return $fallback
+    }
+    set revisions $::env(PARTITION_REVISION)
+    if {[string first = $revisions] < 0} {
+        return $revisions
+    }
+    foreach pair $revisions {
+        lassign [split $pair =] name revision
+        if {$name eq $level} {
+            return $revision
+        }
+    }
+    error "PARTITION_REVISION names no revision for $level"
+}
+
+proc partition_layout {master layout} {
+    set revision [partition_revision $master [string trimleft $layout /]]
+    return [expr {$revision in {"" base} ? "" : "/$revision"}]
 }
 
 # Each partition copy's chains take the next top chain numbers, in this order.
@@ -17,7 +36,7 @@ set partition_copies [dict create modulator {
     u_lane0 lane u_lane1 lane u_lane2 lane u_lane3 lane u_framing framing
 }]
 if {![dict exists $partition_copies $level]} {
-    set layout $partition_layout
+    set layout [partition_layout $level $layout]
 }
 if {$netlist eq ""} {
     set netlist $build/$level$layout/final.v
@@ -199,7 +218,7 @@ if {[dict exists $partition_copies $level]} {
 set partition_chains [dict create]
 set partition_lengths [dict create]
 foreach master [lsort -unique [dict values $copies]] {
-    set block [read_netlist $build/$master$partition_layout/final.v {}]
+    set block [read_netlist $build/$master[partition_layout $master $layout]/final.v {}]
     dict set partition_chains $master [trace_level $block {}]
     dict set partition_lengths $master [reported_lengths $build/$master/scan_chains.rpt]
 }

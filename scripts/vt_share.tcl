@@ -3,6 +3,25 @@ set partitions $::env(PARTITIONS)
 set design_limit 28.0
 set level_plan 24.0
 
+# PARTITION_REVISION names one revision for every partition, or one for each as LEVEL=REVISION
+# pairs (a2 takes a0's lanes and a2's framing partition).
+proc partition_revision {level fallback} {
+    if {![info exists ::env(PARTITION_REVISION)]} {
+        return $fallback
+    }
+    set revisions $::env(PARTITION_REVISION)
+    if {[string first = $revisions] < 0} {
+        return $revisions
+    }
+    foreach pair $revisions {
+        lassign [split $pair =] name revision
+        if {$name eq $level} {
+            return $revision
+        }
+    }
+    error "PARTITION_REVISION names no revision for $level"
+}
+
 # A level's final netlist, of the revision that REVISION names, the partitions' of PARTITION_REVISION
 # where that is set; NETLIST_LEVEL in the environment names another in its place.
 proc netlist_of {level} {
@@ -10,8 +29,8 @@ proc netlist_of {level} {
         return $::env(NETLIST_$level)
     }
     set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
-    if {$level in $::partitions && [info exists ::env(PARTITION_REVISION)]} {
-        set revision $::env(PARTITION_REVISION)
+    if {$level in $::partitions} {
+        set revision [partition_revision $level $revision]
     }
     if {$revision ne "base"} {
         return build/$level/$revision/final.v
