@@ -1,0 +1,140 @@
+--- a/tests/framing/framing_tb.sv
++++ b/tests/framing/framing_tb.sv
+@@ -17,6 +17,7 @@
+   localparam int  PIPELINE_ALLOWANCE = 4;   // registers from the builder to the lane port, with one to spare
+   localparam int  LIVENESS_CYCLES = 64;     // quiet cycles after which a stopped partition must say so
+   localparam int  ENABLE_ALLOWANCE = 8;     // cycles for status_idle to follow cfg_enable
++  localparam int  SHORTEST_FRAMES = 16;     // frames a stream in each SWAP setting of the 2-word phase
+ 
+   localparam int  REGISTER_COUNT = 7;       // SYMBOL_BITS to FILL_TIMEOUT, word offsets 0 to 6
+   localparam int  COUNTER_WORD = 8;         // FRAMES, FILLS, PADDED, TRUNCATED at word offsets 8 to 11
+@@ -147,6 +148,13 @@
+   longint begun_count[2][4];
+   longint count_base[2][4];                 // done_count at the last clear
+ 
++  // FRAME RATE OF THE 2-WORD PHASE
++  bit     rate_check;                       // frame starts are timed
++  longint previous_start[2];                // cycle of the stream's last frame start, or -1
++  int     rate_intervals[2];                // intervals timed
++  int     rate_late[2];                     // intervals over 4 T cycles
++  longint rate_longest[2];
++
+   // CONFIGURATION MODEL
+   geometry_t geometry[2];
+   bit [31:0] register_value[2][REGISTER_COUNT];
+@@ -372,6 +380,7 @@
+       x_lane_stalls[s] = 0;
+       y_late_reported[s] = 0;
+       x_after_stop[s] = 0;
++      previous_start[s] = -1;
+       for (int k = 0; k < 4; k++) begin
+         done_count[s][k] = 0;
+         begun_count[s][k] = 0;
+@@ -549,6 +558,20 @@
+       begun_count[s][COUNT_FILLS]++;
+     end
+ 
++    // FRAME RATE
++    // A carrier's two lanes take one word each in 8 cycles, so a stream whose next payload is
++    // already buffered must begin a T-word frame within 4 T cycles of the one before.
++    if (rate_check && previous_start[s] >= 0 && !fill && ready >= 0 && ready <= previous_start[s]) begin
++      rate_intervals[s]++;
++      if (cycle - previous_start[s] > rate_longest[s]) begin
++        rate_longest[s] = cycle - previous_start[s];
++      end
++      if (cycle - previous_start[s] > 4 * frame_length(expected)) begin
++        rate_late[s]++;
++      end
++    end
++    previous_start[s] = cycle;
++
+     lane_frame[n] = expected;
+     lane_word[n] = 0;
+     lane_stream[n] = s;
+@@ -1164,6 +1187,78 @@
+       stop_inside = rng.chance(50);
+       traffic_epoch(packets, stop_inside);
+     end
++    shortest_frames();
++  endtask
++
++  // Writes a geometry in register order with no draw from the seed.
++  task automatic configure_stream_fixed(int s, geometry_t value);
++    queue_access(1, s, 0, 32'(value.symbol_bits), 1);
++    queue_access(1, s, 1, 32'(value.header_words), 1);
++    queue_access(1, s, 2, 32'(value.payload_words), 1);
++    queue_access(1, s, 3, 32'(value.pilot_period), 1);
++    queue_access(1, s, 4, 32'(value.pilot_words), 1);
++    queue_access(1, s, 5, value.header_pattern, 1);
++    queue_access(1, s, 6, 32'(value.fill_timeout), 1);
++    wait_accesses();
++  endtask
++
++  // Continuous 2-word frames (H = 1, W = 1) on both streams with SWAP at 0 and then 1, the same
++  // for every seed. The lanes take every word, so each stream runs at its own frame rate, and
++  // each stream is reported once a setting.
++  task automatic shortest_frames();
++    geometry_t value[2];
++
++    value[0] = reset_geometry();
++    value[0].symbol_bits = 3'd2;
++    value[0].header_words = 8'd1;
++    value[0].payload_words = 8'd1;
++    value[0].pilot_period = 8'd0;
++    value[0].header_pattern = 32'h5A0F_C3E1;
++    value[1] = value[0];
++    value[1].symbol_bits = 3'd5;
++    value[1].pilot_period = 8'd3;
++    value[1].pilot_words = 8'd2;
++    value[1].header_pattern = 32'h2D96_87B4;
++
++    for (int swap = 0; swap < 2; swap++) begin
++      stop_and_wait();
++      swap_request = swap;
++      wait_cycles(2);
++      swap_now = swap_request;
++      set_lanes(100, 0);
++      source_gap_percent = 0;
++      for (int s = 0; s < 2; s++) begin
++        configure_stream_fixed(s, value[s]);
++        for (int k = 0; k < SHORTEST_FRAMES; k++) begin
++          source_data[s].push_back({32'(SHORTEST_FRAMES * swap + k) * 32'h9E37_79B9, 32'(s + 1) * 32'h85EB_CA6B});
++          source_last[s].push_back(1);
++          source_wait[s].push_back(0);
++        end
++        previous_start[s] = -1;
++        rate_intervals[s] = 0;
++        rate_late[s] = 0;
++        rate_longest[s] = 0;
++      end
++
++      rate_check = 1;
++      set_enable(1);
++      wait_traffic(4000);
++      rate_check = 0;
++      stop_and_wait();
++
++      for (int s = 0; s < 2; s++) begin
++        $display("stream %0d: %0d frame intervals of 2-word frames with swap %0d, longest %0d cycles", s,
++                 rate_intervals[s], swap, rate_longest[s]);
++        if (rate_intervals[s] < SHORTEST_FRAMES - 1) begin
++          fail($sformatf("stream %0d: %0d of %0d 2-word frame intervals timed with swap %0d", s, rate_intervals[s],
++                         SHORTEST_FRAMES - 1, swap));
++        end
++        if (rate_late[s] > 0) begin
++          fail($sformatf("stream %0d: %0d of %0d 2-word frames began more than 8 cycles after the one before, up to %0d, with swap %0d",
++                         s, rate_late[s], rate_intervals[s], rate_longest[s], swap));
++        end
++      end
++    end
+   endtask
+ 
+   task automatic test_reset();
+@@ -1267,6 +1362,7 @@
+     swap_request = 0;
+     checks_armed = 0;
+     reset_end_cycle = 0;
++    rate_check = 0;
+     source_gap_percent = 0;
+     idle_previous = 1;
+     valid_previous = 0;
