@@ -130,7 +130,7 @@ def collect(folder, benches, simulators):
             simulator_folder = folder / bench / simulator
             build_failed = (simulator_folder / "build.failed").exists()
             if build_failed:
-                problems.append(f"{bench} {simulator}: build failed, see {simulator_folder / 'build.log'}")
+                problems.append(f"{bench} {simulator}: build failed, see the logs in {simulator_folder}")
             for index, line in enumerate(lines):
                 if build_failed:
                     passed, verdict = False, "build error"
