@@ -47,6 +47,7 @@ REGRESS_NOTES := \
 
 # One bench of one set in both simulators: set, bench top, files, run list arguments.
 # Each step records its own failure in the folder, so that the table counts it and the set goes on.
+# A batch whose summary counts no compile failed to build, even where the check before it passed.
 define regress_bench
 	@echo "regress $(1) $(2): poppy"
 	@rm -rf $(REGRESS_DIR)/$(1)/$(2)/runs.txt $(REGRESS_DIR)/$(1)/$(2)/poppy $(REGRESS_DIR)/$(1)/$(2)/verilator/logs \
@@ -61,6 +62,8 @@ define regress_bench
 	$(POPPY) batch --plain $(REGRESS_POPPY_OPTIONS) $(3) --top $(2) --lanes $(REGRESS_DIR)/$(1)/$(2)/runs.txt \
 	    --out $(REGRESS_DIR)/$(1)/$(2)/poppy/batch -j $(REGRESS_JOBS) --timeout $(REGRESS_TIMEOUT) \
 	    > $(REGRESS_DIR)/$(1)/$(2)/poppy/batch.log 2>&1 || true
+	@test -f $(REGRESS_DIR)/$(1)/$(2)/poppy/build.failed || grep -Eq "rows, [1-9][0-9]* compiles" \
+	    $(REGRESS_DIR)/$(1)/$(2)/poppy/batch.log || touch $(REGRESS_DIR)/$(1)/$(2)/poppy/build.failed
 	$(call regress_poppy_logs,$(REGRESS_DIR)/$(1)/$(2)/poppy)
 
 	@echo "regress $(1) $(2): verilator"
