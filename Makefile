@@ -652,7 +652,7 @@ $(BUILD)/framing/a2/abstract.hash: $(BUILD)/framing/a2/final.odb $(BUILD)/framin
 # The top keeps a1's layout; only its GDS is merged anew, with framing a2's GDS in place of a0's.
 A2_TOP_FILES := final.odb final.def final.v final.sdc final.spef scan_chains.rpt
 modulator-a2: $(addprefix $(BUILD)/modulator/a2/,$(A2_TOP_FILES)) $(BUILD)/modulator/a2/final.gds \
-	$(BUILD)/modulator/a2/synth.v $(BUILD)/modulator/a2/framing_cell.rpt
+	$(BUILD)/modulator/a2/synth.v $(BUILD)/modulator/a2/framing_cell.rpt $(BUILD)/modulator/a2/same_as_a1.rpt
 
 $(addprefix $(BUILD)/modulator/a2/,$(A2_TOP_FILES)): $(BUILD)/modulator/a2/%: $(BUILD)/modulator/a1/%
 	@mkdir -p $(@D)
@@ -665,6 +665,16 @@ $(BUILD)/modulator/a2/final.gds: $(BUILD)/modulator/a2/final.def flow/steps/merg
 	$(PYTHON_EXE) flow/steps/merge_gds.py --def $< --top modulator --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(KIT_LEFS) $(BLOCK_LEFS) --gds $(KIT_GDS) $(BLOCK_GDS) --allow-empty 'fakeregfile_.*' \
 	    --out $@ > $(@D)/merge_gds.log 2>&1 || (tail -20 $(@D)/merge_gds.log; exit 1)
+
+# a2's top layout and netlist are a1's, byte for byte; sign-off's frozen check refuses a start
+# equal to the final layout, so this comparison holds them to a1.
+$(BUILD)/modulator/a2/same_as_a1.rpt: $(addprefix $(BUILD)/modulator/a2/,$(A2_TOP_FILES)) \
+		$(addprefix $(BUILD)/modulator/a1/,$(A2_TOP_FILES))
+	for file in $(A2_TOP_FILES); do \
+	    cmp $(BUILD)/modulator/a1/$$file $(BUILD)/modulator/a2/$$file || exit 1; \
+	    echo "$$file: equal to a1's, sha256 $$(sha256sum < $(BUILD)/modulator/a2/$$file | cut -c1-16)"; \
+	done > $@.next
+	mv $@.next $@
 
 # The framing cell in a2's top GDS must be framing a2's and not a0's; with the two partitions'
 # GDS swapped, the comparison must fail.

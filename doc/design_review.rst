@@ -4,6 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan.
 They worked concrete cases through it and reported faults that they could show.
 A second reading of the plan added cases 14 to 18, our own reading while writing the specification added 19 to 21, and a review of what landed at the base revision's first full sign-off added 23 to 28.
+Reviews of the plan's later sections added 29 to 34 (speed grade), 35 to 40 (spare cells and the metal fix) and 41 to 46 (the functional fix in the framing partition); 47 and 48 came from our own work on that fix.
 Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg.
 
@@ -216,3 +217,43 @@ Bench runs are named by their ``+test`` plusarg.
      - minor
      - They name ``a0`` for tape-out and ``a1`` as its first metal fix, and give the spare map that a later fix would use.
      - doc/integration.rst, Tape-out revision and spare cells
+   * - 41
+     - A count of the fix's cells by kind always sends it to an all-layer ECO: synthesis bars the xp masters and the scan flop, six of the nine spare kinds, a one-cycle change of the builder synthesises to cells that no group holds, and two syntheses rename gates across a re-optimised module. It also pooled ten groups, while the two streams' builders lie in different halves of the partition.
+     - serious
+     - The count starts from the registers whose next state changes (a proof of the released synthesis against the patched one: the frame state's bits 0 and 1 in each stream), maps their new fan-in onto the spare masters (one ``NOR2xp67`` and one ``AO22x1`` a stream) and counts it against the groups near each stream's logic. The change fits groups 06 and 08 and is made in metal alone.
+     - the stage's count (build/framing/a2/count.rpt, runs/framing-fix-a2.rst) and ``frozen`` of framing-a2 on ``a0``'s layout (``base_layers``, ``pins``, ``outline``, ``clock_tree``)
+   * - 42
+     - The framing partition's bench lies outside the patched copy, so a rate check written into it would run on the released RTL in four released configurations and fail their bench and mutants.
+     - serious
+     - tests/framing is copied into ``a2``'s sources and patched there, and only framing-a2 names the copy; the released configurations keep the released bench.
+     - ``make signoff`` with all 15 configurations
+   * - 43
+     - Sign-off's bench runs may never draw a 2-word frame, and draws placed ahead of the released ones would change what every seed draws.
+     - serious
+     - A fixed phase of continuous 2-word frames on both streams, with ``SWAP`` at 0 and then at 1, is appended after the released draws of ``widths``; ``a1``'s bench runs on ``a2``'s RTL at the seeds where the released RTL fails.
+     - sign-off's bench on modulator-a2, and the seed regression (runs/framing-fix-a2.rst)
+   * - 44
+     - The top merges its partitions' GDS into its own, so ``a2``'s top GDS would still hold framing ``a0`` while DRC, LVS and ``levels`` pass on the same pins.
+     - serious
+     - build/modulator/a2/final.gds is merged anew from ``a1``'s top DEF with framing ``a2``'s GDS; scripts/compare_cell.py shows its framing cell equal to framing ``a2``'s GDS and different from ``a0``'s on 8 layers.
+     - build/modulator/a2/framing_cell.rpt, ``framing-cell-case`` (the comparison refuses ``a0``'s cell) and the hand-off's checks
+   * - 45
+     - Run after layout sign-off, the regression on ``a2``'s sources would find a defect of the fix only after both sign-offs, at the cost of a new mapping.
+     - minor
+     - ``make regress-a2`` runs straight after the patch and its benches, before any layout work, and again for the release record.
+     - runs/framing-fix-a2.rst (regression before layout) and the release record
+   * - 46
+     - On the all-layer path, ``[frozen]`` without ``placement`` would pass an ECO placement that shifts a neighbour by a site.
+     - minor
+     - The all-layer path keeps ``placement`` with removed cells excepted by name. ``a2`` took the metal path, whose ``[frozen]`` keeps ``base_layers`` and with it every cell's master and place.
+     - none: the all-layer path was not taken
+   * - 47
+     - The first form of the fix started a frame in the cycle that ends the one before. It put ``frame_end``, which waits on the lanes' ready, in front of the start logic of every counter and the reader, and on ``a0``'s spares it missed setup by 127 ps, while no register may be added on the reader's path to the builder.
+     - serious
+     - The builder leaves ``PRIME`` as the gearbox window fills at the next edge (``ready | loaded == 1 & available``), a change of two state bits a stream whose inputs are registers; the fix's paths then have +190 ps of setup after the change and before routing.
+     - framing-a2 ``slack`` and the change's path reports (runs/framing-fix-a2.rst)
+   * - 48
+     - ``a1``'s bench clears its record of a carrier's last frame only when the enabling ``CTRL`` write completes on APB, after the core took it. With frames one cycle sooner after an enable, the first pair of a new phase can start before that and is judged against the phase before, a false gap of thousands of cycles.
+     - minor
+     - ``a2``'s bench patch removes the race; ``a1``'s bench stays as released with ``a1`` and is listed as a weakness.
+     - ``a1``'s bench on ``a2``'s RTL (runs/framing-fix-a2.rst)

@@ -480,7 +480,7 @@ The following figures therefore rest on the typical-only model and are estimates
 Views and revisions
 -------------------
 
-``make handoff`` builds the views of every revision into build/handoff/base, eco, 1200, a0 and a1.
+``make handoff`` builds the views of every revision into build/handoff/base, eco, 1200, a0, a1 and a2.
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +519,7 @@ Views and revisions
      - 833.3 ps (1.2 GHz)
      - a second timing ECO round on the routed base
      - build/handoff/1200
-   * - a0 (for tape-out)
+   * - a0
      - 833.3 ps (1.2 GHz)
      - spare groups added to the grade's routed layouts
      - build/handoff/a0
@@ -527,6 +527,10 @@ Views and revisions
      - 833.3 ps (1.2 GHz)
      - ``CTRL.OFFSET`` made in metal alone on the top's ``a0`` layout
      - build/handoff/a1
+   * - a2 (for tape-out)
+     - 833.3 ps (1.2 GHz)
+     - the 2-word frame rate made in metal alone on the framing partition's ``a0`` layout, with ``a1``'s top
+     - build/handoff/a2
 
 The ECO round sizes cells, swaps threshold voltages and adds buffers, with the clock nets left as they are, and stops if more than 4% of a level's instances would change.
 It adds no flops, and its sign-off holds the logic, pins, outline and clock tree to the routed base, so the outline, pins, supply pins, scan chains and clock roots above hold for both revisions.
@@ -539,9 +543,14 @@ The sign-off state of each revision is kept in the README and under runs/.
 Tape-out revision and spare cells
 ---------------------------------
 
-Revision ``a0`` is the one meant for tape-out: the 1.2 GHz grade's layouts with groups of spare cells, signed off at every level at 833.3 ps.
-Revision ``a1`` is its first metal fix, ``CTRL.OFFSET`` (Kirriemuir-MOD interface, Registers), which changes metal and vias of the top only and keeps the partitions of ``a0``.
-A chip that takes ``a1`` takes its top's GDS, netlist and views from build/handoff/a1 and the partitions' from the same folder, which holds ``a0``'s.
+Revision ``a2`` is the one meant for tape-out.
+It is built on ``a0``, the 1.2 GHz grade's layouts with groups of spare cells, by two changes made in metal alone: ``a1``, ``CTRL.OFFSET`` (Kirriemuir-MOD interface, Registers), which changes the top only, and ``a2``, which lets each framing stream send a 2-word frame every 8 cycles and changes the framing partition only.
+``a2`` holds ``a0``'s lanes, ``a2``'s framing partition and ``a1``'s top, and its top GDS is merged anew with the framing partition of ``a2``.
+A chip that takes ``a2`` takes the top's GDS, netlist and views from build/handoff/a2 and the partitions' from the same folder.
+build/handoff/a2/checks holds the comparison that shows the framing cell of the top's GDS equal to framing ``a2``'s GDS and different from ``a0``'s, and the spare record.
+
+Every released revision before ``a2`` (base, ECO, 1200, ``a0`` and ``a1``) carries one defect of function: a stream of 2-word frames (H = 1, W = 1) on a continuous input makes a frame every 9 cycles, while its carrier's lanes take one every 8, so 2 idle cycles follow every frame on both lanes of the carrier.
+Frames of 3 words and more are not affected.
 
 Every group holds two ``SDFHx1``, two each of ``INVx2``, ``BUFx2``, ``NAND2xp5``, ``NOR2xp67`` and ``XOR2xp5``, one each of ``AO22x1``, ``AOI22xp5`` and ``OAI22xp5``, and its own ``TIEHIx1`` and ``TIELOx1``, all RVT.
 Inputs sit on the group's ties and outputs are open.
@@ -553,19 +562,19 @@ Each spare flop is clocked from the nearest ungated leaf of ``clk`` and is on no
    * - Level
      - Groups
      - Where
-     - Left after ``a1``
+     - Left after ``a1`` and ``a2``
    * - ``lane`` (each copy)
      - 9 (``spare_00`` to ``spare_08``)
      - 3 x 3 over the core
-     - all
+     - all 153 cells
    * - ``framing``
      - 10 (``spare_00`` to ``spare_09``)
      - 5 x 2 over the core
-     - all
+     - 166 of 170 cells; ``a2`` used a ``NOR2xp67`` and the ``AO22x1`` of ``spare_06`` and of ``spare_08``
    * - ``modulator``
      - 32 (``spare_00`` to ``spare_31``)
      - 14 along the DAC strip (``spare_00`` to ``spare_13``), 3 in each lane channel (``spare_14`` to ``spare_22``), 9 in the band under the lanes (``spare_23`` to ``spare_31``)
-     - 20 groups whole; ``a1`` used both XORs of ``spare_00``, 02, 04, 06, 07, 09, 11 and 13, a buffer of ``spare_03`` and ``spare_10``, a NOR2 and the AO22 of ``spare_27`` and 12 cells of ``spare_28``
+     - 512 of 544 cells, 20 groups whole; ``a1`` used both XORs of ``spare_00``, 02, 04, 06, 07, 09, 11 and 13, a buffer of ``spare_03`` and ``spare_10``, a NOR2 and the AO22 of ``spare_27`` and 12 cells of ``spare_28``
 
-runs/spare-groups.txt (made by ``make spare-record``) lists every group's point and every cell's master and place, the leaf of each spare flop, and the spares that ``a1`` used.
+runs/spare-groups.txt (made by ``make spare-record``) lists every group's point and every cell's master and place, the leaf of each spare flop with its clock arrival at SS and FF and its offset from the mean of the other registers on that leaf, and the spares that ``a1`` and ``a2`` used.
 The maps are doc/images/spares_lane.png, spares_framing.png and spares_modulator.png.

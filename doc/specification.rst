@@ -446,6 +446,42 @@ The ``OFFSET`` register is the spare flop ``spare_28_flop_0`` in the register fi
 Its next state, the refusal of a write that changes it while the block runs and its read-back use spares of groups 28 and 27, and each of the 16 sample sign bits passes an XOR of the strip's groups in front of its DAC register.
 The RTL, bench and model of ``a1`` are the released ones with the patches in eco/a1/ applied to a copy, and rtl/, tb/ and model/ stay as released.
 
+Frame rate of 2-word frames (a2)
+--------------------------------
+
+Revision ``a2`` is ``a0`` with ``a1``'s top and one change of the framing partition, made in metal alone on its ``a0`` layout.
+A stream's builder leaves ``PRIME`` as soon as the gearbox window fills at the next edge, where it waited for the window to be full before, so the header goes out in the cycle that fills the window and the payload follows with no gap.
+Nothing else changes: frame contents, the X and Y order, the fill frame and its timeout, the stop at a pair boundary, ``STATUS.IDLE``, the counters and the refusals are as released.
+
+A stream with T words a frame needs T + k cycles a frame, k being its cost per frame, and a carrier of T-word frames takes one every 4T cycles, so the stream keeps up while k is at most 3T.
+With every packet's payload already buffered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Released revisions
+     - ``a2``
+   * - Builder cycles of a 2-word frame (wait, prime, header, payload)
+     - 9 (1, 6, 1, 1)
+     - 8 (1, 5, 1, 1)
+   * - Cost per frame k
+     - 7
+     - 6
+   * - Frame start to its first lane word at ``xbar<n>_data``
+     - 10 cycles
+     - 9 cycles
+   * - Word that completes a payload to the frame's first lane word, at the earliest
+     - 13 cycles
+     - 12 cycles
+   * - Idle cycles after each frame of a continuous stream of 2-word frames
+     - 2 on both lanes of the carrier
+     - none
+
+The reader already takes 8 cycles for a 1-word payload, exactly the rate that a carrier of 2-word frames needs, so no register may be added between the reader and the builder.
+Frames of 3 words and more were at full rate before and stay so.
+The RTL, bench and model of ``a2``, and the framing partition's bench, are the released ones with the patches of eco/a1/ and eco/a2/ applied to a copy.
+
 RTL freeze
 ----------
 
