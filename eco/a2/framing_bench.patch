@@ -1,14 +1,16 @@
 --- a/tests/framing/framing_tb.sv
 +++ b/tests/framing/framing_tb.sv
-@@ -17,6 +17,7 @@
+@@ -17,6 +17,9 @@
    localparam int  PIPELINE_ALLOWANCE = 4;   // registers from the builder to the lane port, with one to spare
    localparam int  LIVENESS_CYCLES = 64;     // quiet cycles after which a stopped partition must say so
    localparam int  ENABLE_ALLOWANCE = 8;     // cycles for status_idle to follow cfg_enable
 +  localparam int  SHORTEST_FRAMES = 16;     // frames a stream in each SWAP setting of the 2-word phase
++  localparam int  ISOLATED_FRAMES = 6;      // 1-word packets a stream in each SWAP setting, each sent to an idle stream
++  localparam int  START_LATENCY = 14;       // cycles from a taken tlast to the first lane word of its 2-word frame
  
    localparam int  REGISTER_COUNT = 7;       // SYMBOL_BITS to FILL_TIMEOUT, word offsets 0 to 6
    localparam int  COUNTER_WORD = 8;         // FRAMES, FILLS, PADDED, TRUNCATED at word offsets 8 to 11
-@@ -147,6 +148,13 @@
+@@ -147,6 +150,20 @@
    longint begun_count[2][4];
    longint count_base[2][4];                 // done_count at the last clear
  
@@ -19,10 +21,17 @@
 +  int     rate_late[2];                     // intervals over 4 T cycles
 +  longint rate_longest[2];
 +
++  // FRAME START LATENCY OF THE 2-WORD PHASE
++  bit     latency_check;                    // frames from isolated packets are timed
++  longint last_taken[2];                    // cycle in which the stream's last tlast was taken
++  int     latency_count[2][2];              // frames timed, by stream and lane (X, Y)
++  int     latency_wrong[2][2];
++  string  latency_list[2][2];
++
    // CONFIGURATION MODEL
    geometry_t geometry[2];
    bit [31:0] register_value[2][REGISTER_COUNT];
-@@ -372,6 +380,7 @@
+@@ -372,6 +389,7 @@
        x_lane_stalls[s] = 0;
        y_late_reported[s] = 0;
        x_after_stop[s] = 0;
@@ -30,7 +39,17 @@
        for (int k = 0; k < 4; k++) begin
          done_count[s][k] = 0;
          begun_count[s][k] = 0;
-@@ -549,6 +558,20 @@
+@@ -431,6 +449,9 @@
+   function automatic void take_stream_words();
+     for (int s = 0; s < 2; s++) begin
+       if (presenting[s] && stream_ready[s]) begin
++        if (stream_last[s]) begin
++          last_taken[s] = cycle;
++        end
+         tracker[s].accept(stream_data[s], stream_last[s], cycle + 1);
+         void'(source_data[s].pop_front());
+         void'(source_last[s].pop_front());
+@@ -549,6 +570,29 @@
        begun_count[s][COUNT_FILLS]++;
      end
  
@@ -48,10 +67,19 @@
 +    end
 +    previous_start[s] = cycle;
 +
++    // FRAME START LATENCY
++    if (latency_check && !fill) begin
++      latency_count[s][y]++;
++      latency_list[s][y] = {latency_list[s][y], $sformatf(" %0d", cycle - last_taken[s])};
++      if (cycle - last_taken[s] != START_LATENCY) begin
++        latency_wrong[s][y]++;
++      end
++    end
++
      lane_frame[n] = expected;
      lane_word[n] = 0;
      lane_stream[n] = s;
-@@ -1164,6 +1187,78 @@
+@@ -1164,6 +1208,138 @@
        stop_inside = rng.chance(50);
        traffic_epoch(packets, stop_inside);
      end
@@ -70,9 +98,68 @@
 +    wait_accesses();
 +  endtask
 +
++  function automatic bit stream_idle(int s);
++    return source_data[s].size() == 0 && !presenting[s] && tracker[s].word_data.size() == 0
++           && stream_lane[s] < 0;
++  endfunction
++
++  // One 1-word packet at a time on each stream, sent once the stream has nothing buffered and
++  // its last frame has left, after a few more idle cycles. Every frame must reach its lane
++  // START_LATENCY cycles after the cycle in which its tlast was taken.
++  task automatic isolated_frames();
++    int sent[2];
++    int quiet[2];
++    int waited;
++    for (int s = 0; s < 2; s++) begin
++      sent[s] = 0;
++      quiet[s] = 0;
++      for (int y = 0; y < 2; y++) begin
++        latency_count[s][y] = 0;
++        latency_wrong[s][y] = 0;
++        latency_list[s][y] = "";
++      end
++    end
++    latency_check = 1;
++    waited = 0;
++    while ((sent[0] < ISOLATED_FRAMES || sent[1] < ISOLATED_FRAMES || !stream_idle(0) || !stream_idle(1))
++           && waited < 4000) begin
++      for (int s = 0; s < 2; s++) begin
++        quiet[s] = stream_idle(s) ? quiet[s] + 1 : 0;
++        if (sent[s] < ISOLATED_FRAMES && quiet[s] > sent[s] + 2 * s) begin
++          source_data[s].push_back({32'(sent[s] + 1) * 32'hC2B2_AE35, 32'(s + 1) * 32'h27D4_EB2F});
++          source_last[s].push_back(1);
++          source_wait[s].push_back(0);
++          sent[s]++;
++          quiet[s] = 0;
++        end
++      end
++      next_cycle();
++      waited++;
++    end
++    latency_check = 0;
++    if (waited >= 4000) begin
++      fail($sformatf("isolated 1-word packets still in the partition after 4000 cycles with swap %0d", swap_now));
++    end
++
++    for (int s = 0; s < 2; s++) begin
++      $display("stream %0d: isolated 2-word frames with swap %0d, tlast to first lane word: X%s, Y%s cycles", s,
++               swap_now, latency_list[s][0], latency_list[s][1]);
++      if (latency_count[s][0] + latency_count[s][1] != ISOLATED_FRAMES || latency_count[s][0] == 0
++          || latency_count[s][1] == 0) begin
++        fail($sformatf("stream %0d: %0d X and %0d Y frames timed of %0d isolated 1-word packets with swap %0d", s,
++                       latency_count[s][0], latency_count[s][1], ISOLATED_FRAMES, swap_now));
++      end
++      if (latency_wrong[s][0] + latency_wrong[s][1] > 0) begin
++        fail($sformatf("stream %0d: %0d of %0d isolated 2-word frames with swap %0d reached their lane other than %0d cycles after tlast (X%s, Y%s)",
++                       s, latency_wrong[s][0] + latency_wrong[s][1], latency_count[s][0] + latency_count[s][1],
++                       swap_now, START_LATENCY, latency_list[s][0], latency_list[s][1]));
++      end
++    end
++  endtask
++
 +  // Continuous 2-word frames (H = 1, W = 1) on both streams with SWAP at 0 and then 1, the same
-+  // for every seed. The lanes take every word, so each stream runs at its own frame rate, and
-+  // each stream is reported once a setting.
++  // for every seed, and then isolated packets of the same geometry. The lanes take every word,
++  // so each stream runs at its own frame rate, and each stream is reported once a setting.
 +  task automatic shortest_frames();
 +    geometry_t value[2];
 +
@@ -112,6 +199,7 @@
 +      set_enable(1);
 +      wait_traffic(4000);
 +      rate_check = 0;
++      isolated_frames();
 +      stop_and_wait();
 +
 +      for (int s = 0; s < 2; s++) begin
@@ -130,11 +218,12 @@
    endtask
  
    task automatic test_reset();
-@@ -1267,6 +1362,7 @@
+@@ -1267,6 +1443,8 @@
      swap_request = 0;
      checks_armed = 0;
      reset_end_cycle = 0;
 +    rate_check = 0;
++    latency_check = 0;
      source_gap_percent = 0;
      idle_previous = 1;
      valid_previous = 0;
