@@ -471,9 +471,9 @@ With every packet's payload already buffered:
    * - Frame start to its first lane word at ``xbar<n>_data``
      - 10 cycles
      - 9 cycles
-   * - Word that completes a payload to the frame's first lane word, at the earliest
-     - 13 cycles
-     - 12 cycles
+   * - Accepted ``tlast`` of a 1-word packet to the frame's first lane word, the stream idle before
+     - 15 cycles
+     - 14 cycles
    * - Idle cycles after each frame of a continuous stream of 2-word frames
      - 2 on both lanes of the carrier
      - none
