@@ -238,3 +238,33 @@ A short record of each decision is in the file named in the last column.
      - 0
      - as recorded
      - release-1.2.rst
+   * - seed regression before the framing fix
+     - benches of the top and of the framing partition
+     - 494 runs a source set in both simulators, released and a1: 9 failures each
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - framing-fix-a2.rst
+   * - first form of the framing fix (frame start in the last payload cycle)
+     - framing
+     - metal change on a0, dropped before sign-off
+     - 833.3: -127.0 on the new start logic
+     - -5,550
+     - +6.6
+     - 0
+     - 0
+     - unchanged
+     - framing-fix-a2.rst
+   * - framing fix a2 (2-word frame rate)
+     - framing, modulator
+     - 4 spares rewired in metal on M2 to M5, sign-off PASS with --record
+     - 833.3: framing +5.2, top +70.4
+     - 0
+     - framing +7.7, top +6.7
+     - 0
+     - 0
+     - unchanged from a0
+     - framing-fix-a2.rst

@@ -47,6 +47,22 @@ framing-a0,setup_slack_ns,0.0052
 framing-a0,synth_cells,10344
 framing-a0,timed_endpoints,11662
 framing-a0,wire_length_um,68023.7
+framing-a2,bench_cycles,22890
+framing-a2,bench_symbols_per_cycle,1
+framing-a2,bench_workload_end_ns,17080.1
+framing-a2,bench_workload_start_ns,9605.9
+framing-a2,cell_area_um2,1844.27
+framing-a2,core_area_um2,5399.03
+framing-a2,die_area_um2,5399.03
+framing-a2,excepted_endpoints,0
+framing-a2,exceptions,2
+framing-a2,hold_slack_ns,0.00767
+framing-a2,period_ns,0.8333
+framing-a2,power_mw,44.0877
+framing-a2,setup_slack_ns,0.005199
+framing-a2,synth_cells,10425
+framing-a2,timed_endpoints,11662
+framing-a2,wire_length_um,68127.6
 framing-eco,bench_cycles,22890
 framing-eco,bench_symbols_per_cycle,1
 framing-eco,bench_workload_end_ns,17080.1
@@ -199,6 +215,24 @@ modulator-a1,setup_slack_ns,0.070398
 modulator-a1,synth_cells,1339
 modulator-a1,timed_endpoints,3634
 modulator-a1,wire_length_um,72622.9
+modulator-a2,bench_cycles,22890
+modulator-a2,bench_symbols_per_cycle,1
+modulator-a2,bench_workload_end_ns,17080.1
+modulator-a2,bench_workload_start_ns,9605.9
+modulator-a2,cell_area_um2,546.648
+modulator-a2,core_area_um2,48191.9
+modulator-a2,die_area_um2,48191.9
+modulator-a2,excepted_endpoints,344
+modulator-a2,exceptions,16
+modulator-a2,hold_slack_ns,0.006692
+modulator-a2,lane_rate_gbaud,1.20005
+modulator-a2,max_delays_ns,10.8333
+modulator-a2,period_ns,0.8333
+modulator-a2,power_mw,163.249
+modulator-a2,setup_slack_ns,0.070398
+modulator-a2,synth_cells,1339
+modulator-a2,timed_endpoints,3634
+modulator-a2,wire_length_um,72622.9
 modulator-eco,bench_cycles,22890
 modulator-eco,bench_symbols_per_cycle,1
 modulator-eco,bench_workload_end_ns,17080.1
