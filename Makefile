@@ -603,7 +603,7 @@ A2_LAYER_TRIES := M2-M3 M2-M4 M2-M5
 
 .PHONY: framing-a2 modulator-a2
 framing-a2: $(BUILD)/framing/a2/final.gds $(BUILD)/framing/a2/changed_layers.rpt $(BUILD)/framing/a2/abstract/views.done \
-	$(BUILD)/framing/a2/corner_timing_SS.rpt $(BUILD)/framing/a2/corner_timing_FF.rpt
+	$(BUILD)/framing/a2/corner_timing_SS.rpt $(BUILD)/framing/a2/corner_timing_FF.rpt $(BUILD)/framing/a2/change_map.png
 
 $(BUILD)/framing/a2/count.rpt: $(BUILD)/framing/a2/count/proof.json $(BUILD)/framing/a0/final.v \
 		$(BUILD)/framing/a0/final.def scripts/eco_count.py
@@ -630,6 +630,14 @@ $(BUILD)/framing/a2/final.gds: $(BUILD)/framing/a2/final.def flow/steps/merge_gd
 	$(PYTHON_EXE) flow/steps/merge_gds.py --def $< --top framing --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(KIT_LEFS) --gds $(KIT_GDS) --allow-empty 'fakeregfile_.*' \
 	    --out $@ > $(@D)/merge_gds.log 2>&1 || (tail -20 $(@D)/merge_gds.log; exit 1)
+
+# The map of the change: its rerouted nets by layer and the spares it used.
+$(BUILD)/framing/a2/change_map.svg: $(BUILD)/framing/a2/final.odb scripts/change_map.py
+	python3 scripts/change_map.py $(BUILD)/framing/a2/final.def $(BUILD)/framing/a2/change_nets.rpt $@ \
+	    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+$(BUILD)/framing/a2/change_map.png: $(BUILD)/framing/a2/change_map.svg
+	convert $< $@
 
 $(BUILD)/framing/a2/changed_layers.rpt: $(BUILD)/framing/a0/final.def $(BUILD)/framing/a2/final.def \
 		scripts/changed_layers.py

@@ -98,6 +98,11 @@ It tried the fewest layers first, each try a session of its own (build/framing/a
 The global routes of the touched nets were held to the try's layers, but the detailed router, which must keep the partition's own range or route anew every net with wires above it (1,272 nets at M2-M4), still took M4 and M5 for some of them, so the kept try changes 18 nets (the 16 and 2 neighbours that the router moved) on M2 to M5 and V1 to V4: 8 masks, where ``a1`` changed 12.
 Holding the upper masks would need the other nets' wires made special for the routing session, which we did not do.
 
+.. image:: ../doc/images/framing_a2_change.png
+   :alt: framing partition with the four register-file macros and the rerouted nets of the two streams' changes
+
+The rerouted nets of the change over the framing partition (register files in blue-grey), M2 blue, M3 red, M4 green and M5 purple, with squares at the four spares; stream 0's change is on the left, stream 1's on the right (build/framing/a2/change_map.png from ``make framing-a2``, scripts/change_map.py, copied to doc/images/framing_a2_change.png).
+
 Before the routing, the fix's own paths had at least +192.7 ps of setup at SS with placement-estimated wires (build/framing/a2/change_paths_placed.rpt), and after it at least +201.1 ps at SS and +104.0 ps of hold at FF (change_paths.rpt).
 
 The stage's timing of port paths and sign-off's do not agree within 1 ps.
