@@ -240,7 +240,7 @@ Bench runs are named by their ``+test`` plusarg.
    * - 45
      - Run after layout sign-off, the regression on ``a2``'s sources would find a defect of the fix only after both sign-offs, at the cost of a new mapping.
      - minor
-     - ``make regress-a2`` runs straight after the patch and its benches, before any layout work, and again for the release record.
+     - ``make regress-a2`` runs once the patch and its benches are in, before any sign-off of ``a2``, and again for the release record. Here the layout stage was built beside the benches from the same RTL patch, so the regression came after it but before either sign-off.
      - runs/framing-fix-a2.rst (regression before layout) and the release record
    * - 46
      - On the all-layer path, ``[frozen]`` without ``placement`` would pass an ECO placement that shifts a neighbour by a site.

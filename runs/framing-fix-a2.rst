@@ -83,7 +83,8 @@ The nets of the term are found in ``a0``'s netlist by their function, from 8,192
      - ``spare_08_nor_0``, ``spare_08_ao_0``
 
 The spares suffice, so the change is made in metal alone, as ``a1`` was: no flop is added, no cell of ``a0`` moves or changes master, and no cell is left without a load (``ready`` keeps its other loads).
-The framing partition keeps 166 of its 170 spare cells; runs/spare-groups.txt lists them, with each spare flop's clock arrival.
+The framing partition keeps 166 of its 170 spare cells: groups 06 and 08 keep 15 of their 17 (both flops, inverters, buffers, NAND2s, XORs, the AOI22, the OAI22 and one NOR2 each), and the other eight groups are whole.
+runs/spare-groups.txt lists them with each spare flop's clock arrival and its offset from its leaf's mean; ``a2`` needed no flop, so it used no arrival.
 
 Layout
 ------
@@ -203,7 +204,8 @@ Sign-off's mutants on the patched sources leave the same survivors as release 1.
 Seed regression after the change
 --------------------------------
 
-``make regress`` on the three source sets, after the patches and before any layout work (142 s with kept builds):
+``make regress`` on the three source sets, once the benches' patches of 474e7ce had landed (142 s with kept builds).
+The layout stage had already been built beside the benches, from the same RTL patch, but no sign-off had run:
 
 .. list-table::
    :header-rows: 1
