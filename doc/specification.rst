@@ -474,6 +474,9 @@ With every packet's payload already buffered:
    * - Accepted ``tlast`` of a 1-word packet to the frame's first lane word, the stream idle before
      - 15 cycles
      - 14 cycles
+   * - Accepted ``tlast`` of the Y packet of a lone pair of 1-word packets to the pair's ``dac_frame``, the block quiet before
+     - 43 cycles
+     - 41 cycles
    * - Idle cycles after each frame of a continuous stream of 2-word frames
      - 2 on both lanes of the carrier
      - none
