@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan.
 They worked concrete cases through it and reported faults that they could show.
 A second reading of the plan added cases 14 to 18, our own reading while writing the specification added 19 to 21, and a review of what landed at the base revision's first full sign-off added 23 to 28.
-Reviews of the plan's later sections added 29 to 34 (speed grade), 35 to 40 (spare cells and the metal fix) and 41 to 46 (the functional fix in the framing partition); 47 and 48 came from our own work on that fix.
+Reviews of the plan's later sections added 29 to 34 (speed grade), 35 to 40 (spare cells and the metal fix) and 41 to 46 (the functional fix in the framing partition); 47 to 49 came from our own work on that fix.
 Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg.
 
@@ -257,3 +257,8 @@ Bench runs are named by their ``+test`` plusarg.
      - minor
      - ``a2``'s bench patch removes the race; ``a1``'s bench stays as released with ``a1`` and is listed as a weakness.
      - ``a1``'s bench on ``a2``'s RTL (runs/framing-fix-a2.rst)
+   * - 49
+     - At a release, sign-off counts mutants against the design's own bench alone, not the framing partition's extra bench. framing-a2's draw, which the new gearbox term entered, then caught 25 of 30 (bar 26), and one survivor, ``ready`` inverted in the new term, lies in the new logic: it sends a header before the window is near full, which the lanes absorb.
+     - serious
+     - The top-level bench's patch holds lone pairs of 1-word packets to ``dac_frame`` exactly 41 cycles after the Y packet's ``tlast`` (43 released, 37 with that mutant), and the specification gives the figure.
+     - framing-a2 with ``--release`` (26 of 30; runs/release-1.3.rst)

@@ -268,3 +268,13 @@ A short record of each decision is in the file named in the last column.
      - 0
      - unchanged from a0
      - framing-fix-a2.rst
+   * - release 1.3
+     - lane, framing, modulator, six revisions
+     - make release on 5276e40: 60 of 62 sign-off steps and the hand-off passed; framing-a2 and modulator-a2 passed with --release at 279c4e4
+     - as recorded for each revision (figures equal)
+     - 0
+     - as recorded
+     - 0
+     - 0
+     - as recorded
+     - release-1.3.rst

@@ -156,6 +156,7 @@ Benches
 -------
 
 eco/a2/bench.patch keeps every check and the twelve runs of ``a1``'s bench and appends to ``widths``, after its seeded draws and with no random call, a fixed phase of continuous 2-word frames on both streams (stream 0 at 3 bits a symbol, stream 1 at 5 bits with a pilot period of 2), first with ``SWAP`` at 0 and then at 1, in which every lane's symbols must fill every cycle from its carrier's first pair.
+Ahead of that phase, lone pairs of 1-word packets, each sent once the block is quiet, must reach ``dac_frame`` exactly 41 cycles after the Y packet's ``tlast`` is accepted (43 with the released timing), on both streams and with either ``SWAP``.
 It also clears the bench's record of a carrier's frames when an enabling write is issued, not when its APB response returns.
 ``a1``'s bench cleared it only after the response, and the core takes the write some ``pclk`` cycles earlier, so with frames one cycle sooner after an enable the first pair of a new phase started before the bench's bookkeeping and was judged against the phase before (``carrier 1: 3208 idle cycles between frames of a continuous stream`` at seed 4).
 eco/a2/framing_bench.patch appends to ``frames`` a fixed phase of 16 two-word frames on each stream, with ``SWAP`` at 0 and then 1, and holds each stream to one frame every 8 cycles at the partition's ports.
@@ -176,6 +177,9 @@ After it, isolated 1-word packets, each sent once its stream is idle, must reach
    * - ``a2``'s framing bench, latency of isolated frames, ``frames`` at seeds 1 and 2
      - fails: ``6 of 6 isolated 2-word frames with swap 0 reached their lane other than 14 cycles after tlast (X 15 15 15, Y 15 15 15)``
      - passes, 14 on all 48 frames
+   * - ``a2``'s top bench, lone pairs, ``widths`` at seed 2
+     - fails: ``stream 0: dac_frame of lone pairs at 43 43 43 edges after the Y tlast with SWAP 0, expected 41``
+     - passes, 41 on every pair at seeds 1, 2, 3, 4 and 7
    * - ``a1``'s bench, ``widths`` at 4, 27, 28 (simulator) and 4, 8 (Verilator)
      - fail, 2 idle cycles after each 2-word frame
      - fail, the bookkeeping race above (a listed miss of ``a1``'s bench)
@@ -193,13 +197,17 @@ Hand-made faults in the new term, each run on ``widths``, ``config``, ``alignmen
    * - the released term, ``ready``
      - caught by ``widths`` and both ``frames`` runs
    * - ``ready | available``, a header one cycle early
-     - caught by the latency check (13 cycles), after it was added; it had passed every other check
+     - caught by the framing bench's latency check (13 cycles) and the top bench's lone pairs (40), once they were added; it had passed every other check
+   * - ``!ready | loaded == 1 & available`` (sign-off's survivor 4 at a release)
+     - caught by both latency checks (top bench 37 cycles)
    * - ``ready | loaded == 1``, ``ready | loaded == 0 & available``, and the payload step taking ``ready_next``
      - survive: they differ only when the gearbox's second word comes later than the cycle after its first, which no run makes
    * - ``loaded == 1 & available`` without ``ready``
      - equivalent: the window is never full in ``PRIME``, since the frame start empties it
 
-Sign-off's mutants on the patched sources leave the same survivors as release 1.2 (framing 7; top 7, 91 and 94), none in the new logic.
+Sign-off's mutants on the patched sources, with the framing bench counted, leave the survivors of release 1.2 (framing 7; top 7, 91 and 94).
+At a release only the top-level bench counts, and there framing-a2's draw left 5 survivors, 25 of 30 against a bar of 26 (runs/release-1.3.rst); one of them, ``ready`` inverted in the new term, lies in the new logic.
+It sends the header before the window is near full, which the lanes absorb, so the top-level bench gained the lone-pair check above, which fails it at 37 cycles (and ``ready | available`` at 40).
 
 Seed regression after the change
 --------------------------------
