@@ -81,6 +81,7 @@ Seed regression
      - ``apb_reset`` only (simulator 15; Verilator 4, 20); no idle-cycle failure and no class that the released sources lack
 
 CI (``bash .ci/run`` with an empty HOME, at low priority beside the release run) passed 12 of 12 steps in 929 s on another fresh clone of commit 5276e40.
+After the fix, CI passed 12 of 12 steps again in 720 s on a fresh clone of commit 0811a6d, with an empty HOME.
 
 Fix and rerun
 -------------
