@@ -270,7 +270,7 @@ A short record of each decision is in the file named in the last column.
      - framing-fix-a2.rst
    * - release 1.3
      - lane, framing, modulator, six revisions
-     - make release on 5276e40: 60 of 62 sign-off steps and the hand-off passed; framing-a2 and modulator-a2 passed with --release at 279c4e4
+     - make release on 60cab24: all 62 sign-off steps with --release and the hand-off passed in 153 min; make regress as before (a2: apb_reset only). First run on 5276e40: 60 of 62, then framing-a2 and modulator-a2 passed with --release at 279c4e4
      - as recorded for each revision (figures equal)
      - 0
      - as recorded
