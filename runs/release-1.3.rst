@@ -86,6 +86,8 @@ Seed regression of commit 60cab24
 
 The table equals that of the first release run and of the rerun at commit 279c4e4 below.
 
+CI (``bash .ci/run`` with an empty HOME) passed 12 of 12 steps in 749 s on a fresh clone of commit 9e9242c, the record of this run.
+
 First release run, of commit 5276e40
 ------------------------------------
 
