@@ -485,6 +485,39 @@ The reader already takes 8 cycles for a 1-word payload, exactly the rate that a 
 Frames of 3 words and more were at full rate before and stay so.
 The RTL, bench and model of ``a2``, and the framing partition's bench, are the released ones with the patches of eco/a1/ and eco/a2/ applied to a copy.
 
+APB reset fix (a3)
+------------------
+
+Revision ``a3`` is ``a2`` with one change of the top, made in metal alone on ``a2``'s top layout, with ``a0``'s lanes and ``a2``'s framing partition.
+It fixes a defect that every earlier revision carries.
+``presetn`` resets the bridge through its synchronizer and a retiming flop, so the bridge's own reset arrives at the first ``pclk`` edge after the fall.
+In the released bridge an access that waits in ``WAIT`` (the previous handshake not yet seen idle) launches its request at that edge without looking at the bus.
+If the requester has already dropped ``psel`` and ``penable`` at the reset, the core side takes an access with whatever ``paddr``, ``pwrite`` and ``pwdata`` the bus then carries.
+In ``a3`` a request leaves ``IDLE`` or ``WAIT`` only while the access phase (``psel`` and ``penable``) stands at the launching edge.
+
+The rule is stated at the ports, by the first ``pclk`` edge after ``presetn`` falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bridge state at the fall
+     - Access phase still up at that edge
+     - Access phase dropped before that edge
+   * - ``IDLE`` in an access phase, or ``WAIT``
+     - the access may be taken there with its own address and data, unanswered; a requester that keeps it up has it carried out again after the reset
+     - never taken
+   * - ``REQUEST``
+     - the request had already risen with the access's own address and data, and is carried to its acknowledge and drained as released
+     - the same
+   * - ``RESPOND``, ``CONFIRM``
+     - the access was taken before the fall; its response is withheld, and a requester that keeps it up has it carried out again after the reset
+     - the same
+
+The condition comes from ``psel``, ``penable`` and the bridge's state, all synchronous to ``pclk``.
+``presetn`` and the synchronizer's asynchronously asserted output reach the request path only through the retiming flop, so ``request`` and its held address and data can never resolve differently.
+Nothing else changes: the four-phase handshake, the wait states, ``apb_pready`` and ``apb_pslverr``, the core-reset behaviour, ``ID`` and ``BRIDGE``, and every access that no reset interrupts.
+The RTL, bench and model of ``a3``, and the framing partition's bench, are the released ones with the patches of eco/a1/, eco/a2/ and eco/a3/ applied to a copy.
+
 RTL freeze
 ----------
 
