@@ -1,9 +1,9 @@
 # SEED REGRESSION
 # make regress runs every test of the top-level bench and of the framing partition's bench at each
 # run's sign-off seed and at REGRESS_SEEDS, in Poppy and in a Verilator build like the one that
-# sign-off's bench runs, on the released sources and on a1's and a2's. It is not part of CI.
+# sign-off's bench runs, on the released sources and on a1's, a2's and a3's. It is not part of CI.
 REGRESS_SEEDS ?= 4 8 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28
-REGRESS_SETS := released a1 a2
+REGRESS_SETS := released a1 a2 a3
 REGRESS_DIR := $(BUILD)/regress
 REGRESS_TABLE := python3 scripts/regress_table.py
 
@@ -15,14 +15,16 @@ REGRESS_TIMEOUT ?= 120
 REGRESS_FOLDERS.released = rtl tb model tests/framing
 REGRESS_FOLDERS.a1 = $(A1_SOURCE)/rtl $(A1_SOURCE)/tb $(A1_SOURCE)/model tests/framing
 REGRESS_FOLDERS.a2 = $(A2_SOURCE)/rtl $(A2_SOURCE)/tb $(A2_SOURCE)/model $(A2_SOURCE)/tests/framing
+REGRESS_FOLDERS.a3 = $(A3_SOURCE)/rtl $(A3_SOURCE)/tb $(A3_SOURCE)/model $(A3_SOURCE)/tests/framing
 regress_folder = $(word $(2),$(REGRESS_FOLDERS.$(1)))
 regress_rebase = $(patsubst rtl/%,$(call regress_folder,$(1),1)/%,$(patsubst tb/%,$(call regress_folder,$(1),2)/%,$(patsubst \
 	model/%,$(call regress_folder,$(1),3)/%,$(patsubst tests/framing/%,$(call regress_folder,$(1),4)/%,$(2)))))
 
-# The design lists of a1 already name its copy; a2 takes the released names in its own copy.
+# The design lists of a1 already name its copy; a2 and a3 take the released names in their own copies.
 REGRESS_DESIGN.released = modulator
 REGRESS_DESIGN.a1 = modulator-a1
 REGRESS_DESIGN.a2 = modulator
+REGRESS_DESIGN.a3 = modulator
 design_bench_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['bench']['files']))")
 extra_bench_files = $(shell python3 -c "import tomllib; c = tomllib.load(open('$(1)', 'rb')); \
 	print(' '.join(next(b['files'] for b in c['extra_bench'] if b['top'] == '$(2)')))")
@@ -118,9 +120,13 @@ endef
 REGRESS_CHECKS.a2 = --against $(REGRESS_DIR)/released/results.json \
 	--forbid "idle cycles between frames of a continuous stream"
 
+# The a3 set may show no failure class that a2's lacks, and no apb_reset failure at any seed.
+REGRESS_CHECKS.a3 = --against $(REGRESS_DIR)/a2/results.json --forbid-test apb_reset
+
 .PHONY: regress $(addprefix regress-,$(REGRESS_SETS))
 regress-a1: a1-source
 regress-a2: a2-source
+regress-a3: a3-source
 
 $(addprefix regress-,$(REGRESS_SETS)): regress-%:
 	@mkdir -p $(REGRESS_DIR)/$*
@@ -132,8 +138,8 @@ $(addprefix regress-,$(REGRESS_SETS)): regress-%:
 	    --wall $$(($$(date +%s) - $$(cat $(REGRESS_DIR)/$*/start))) --bench modulator_tb --bench framing_tb \
 	    --simulator poppy --simulator verilator $(REGRESS_CHECKS.$*) $(REGRESS_NOTES)
 
-# The sets run one after another, so that a2 meets the released set's results and the cores stay
-# within REGRESS_JOBS; a set that fails does not stop the next.
+# The sets run one after another, so that a2 meets the released set's results and a3 meets a2's,
+# and the cores stay within REGRESS_JOBS; a set that fails does not stop the next.
 regress:
 	@start=$$(date +%s); status=0; \
 	for set in $(REGRESS_SETS); do \
@@ -143,3 +149,24 @@ regress:
 	$(REGRESS_TABLE) combine $(REGRESS_DIR) $(addprefix --set ,$(REGRESS_SETS)) --wall $$(($$(date +%s) - start)) \
 	    $(REGRESS_NOTES) || status=1; \
 	exit $$status
+
+# a2'S BENCH ON a3'S RTL
+# The seeds at which a2's RTL fails apb_reset in sign-off's bench build, run on a3's RTL with a2's
+# bench; each must pass. The build takes the regression's options.
+A3_ON_A2_BENCH := $(BUILD)/tests-a3/a2_bench_verilator
+A3_ON_A2_BENCH_SEEDS := 4 20
+A3_ON_A2_BENCH_FILES = $(REGRESS_MODELS) $(patsubst build/a2/source/rtl/%,$(A3_SOURCE)/rtl/%,$(call design_files,modulator-a2)) \
+	$(call design_bench_files,modulator-a2)
+
+.PHONY: a3-on-a2-bench-verilator
+a3-on-a2-bench-verilator: a2-source a3-source
+	@mkdir -p $(A3_ON_A2_BENCH)/logs
+	@rm -f $(A3_ON_A2_BENCH)/build.failed
+	@$(call regress_verilator_build,$(A3_ON_A2_BENCH),modulator_tb,$(A3_ON_A2_BENCH_FILES))
+	@test ! -f $(A3_ON_A2_BENCH)/build.failed
+	@status=0; for seed in $(A3_ON_A2_BENCH_SEEDS); do \
+	    timeout -k 10 $(REGRESS_TIMEOUT) $(A3_ON_A2_BENCH)/obj/bench +verilator+seed+1 +test=apb_reset +seed=$$seed \
+	        +period_ns=0.9259 > $(A3_ON_A2_BENCH)/logs/apb_reset_$$seed.log 2>&1 || status=1; \
+	    tail -n 1 $(A3_ON_A2_BENCH)/logs/apb_reset_$$seed.log | grep -q "^BENCH PASS" || status=1; \
+	    echo "apb_reset seed $$seed: $$(grep -E '^BENCH' $(A3_ON_A2_BENCH)/logs/apb_reset_$$seed.log | tail -n 1)"; \
+	done; exit $$status
