@@ -1,6 +1,11 @@
 --- a/tests/framing/framing_tb.sv
 +++ b/tests/framing/framing_tb.sv
-@@ -17,6 +17,9 @@
+@@ -12,11 +12,13 @@
+   localparam int  LANE_ALMOST_FULL = 248;
+   localparam int  READ_LATENCY = 2;         // cfg_rdata is valid from the second cycle after cfg_valid
+   localparam int  GEOMETRY_SETTLE = 12;     // cycles for the geometry flags to follow a write
+-  localparam int  STALL_WINDOW = 4;         // cycles a low in_ready may take to open a gap in a frame
+   localparam int  FILL_MARGIN = 8;          // cycles of slack around the fill decision
    localparam int  PIPELINE_ALLOWANCE = 4;   // registers from the builder to the lane port, with one to spare
    localparam int  LIVENESS_CYCLES = 64;     // quiet cycles after which a stopped partition must say so
    localparam int  ENABLE_ALLOWANCE = 8;     // cycles for status_idle to follow cfg_enable
@@ -10,7 +15,16 @@
  
    localparam int  REGISTER_COUNT = 7;       // SYMBOL_BITS to FILL_TIMEOUT, word offsets 0 to 6
    localparam int  COUNTER_WORD = 8;         // FRAMES, FILLS, PADDED, TRUNCATED at word offsets 8 to 11
-@@ -147,6 +150,20 @@
+@@ -125,7 +127,7 @@
+   int     lane_level[4];
+   int     lane_drain_percent[4];
+   bit     lane_ready_next[4];
+-  longint lane_low_cycle[4];                // last cycle with xbar_ready low
++  bit [1:0] ready_past[4];                  // xbar_ready one cycle and two cycles before
+   longint any_lane_low_cycle;
+   longint last_word_cycle;                  // last cycle with a lane word on any lane
+ 
+@@ -147,6 +149,20 @@
    longint begun_count[2][4];
    longint count_base[2][4];                 // done_count at the last clear
  
@@ -31,6 +45,14 @@
    // CONFIGURATION MODEL
    geometry_t geometry[2];
    bit [31:0] register_value[2][REGISTER_COUNT];
+@@ -363,6 +379,7 @@
+       lane_stream[n] = -1;
+       lane_level[n] = 0;
+       lane_ready_next[n] = 1;
++      ready_past[n] = '0;
+     end
+     for (int s = 0; s < 2; s++) begin
+       stream_lane[s] = -1;
 @@ -372,6 +389,7 @@
        x_lane_stalls[s] = 0;
        y_late_reported[s] = 0;
@@ -49,7 +71,28 @@
          tracker[s].accept(stream_data[s], stream_last[s], cycle + 1);
          void'(source_data[s].pop_front());
          void'(source_last[s].pop_front());
-@@ -549,6 +570,29 @@
+@@ -450,6 +471,8 @@
+       end
+     end
+ 
++    // Once a frame's first word is out, its words leave one a cycle. The partition registers
++    // xbar<n>_ready and sends from a register, so only a low ready two cycles before excuses a gap.
+     for (int n = 0; n < 4; n++) begin
+       if (lane_valid[n]) begin
+         last_word_cycle = cycle;
+@@ -459,8 +482,9 @@
+         if (lane_frame[n] != null) begin
+           check_word(n);
+         end
+-      end else if (lane_frame[n] != null && lane_low_cycle[n] < cycle - STALL_WINDOW) begin
+-        fail($sformatf("lane %0d: gap at word %0d of a frame while the lane was ready", n, lane_word[n]));
++      end else if (lane_frame[n] != null && ready_past[n][1]) begin
++        fail($sformatf("lane %0d: gap at word %0d of %0d of a frame begun at cycle %0d, with xbar%0d_ready high two cycles before",
++                       n, lane_word[n], frame_length(lane_frame[n]), lane_start[n], n));
+       end
+     end
+ 
+@@ -549,6 +573,29 @@
        begun_count[s][COUNT_FILLS]++;
      end
  
@@ -79,7 +122,17 @@
      lane_frame[n] = expected;
      lane_word[n] = 0;
      lane_stream[n] = s;
-@@ -1164,6 +1208,138 @@
+@@ -663,8 +710,8 @@
+   // LANE MODEL
+   function automatic void update_lanes();
+     for (int n = 0; n < 4; n++) begin
++      ready_past[n] = {ready_past[n][0], lane_ready[n]};
+       if (!lane_ready[n]) begin
+-        lane_low_cycle[n] = cycle;
+         any_lane_low_cycle = cycle;
+         total_stalls += lane_frame[n] != null;
+       end
+@@ -1164,6 +1211,138 @@
        stop_inside = rng.chance(50);
        traffic_epoch(packets, stop_inside);
      end
@@ -218,7 +271,15 @@
    endtask
  
    task automatic test_reset();
-@@ -1267,6 +1443,8 @@
+@@ -1255,7 +1434,6 @@
+       tracker[s] = new();
+     end
+     for (int n = 0; n < 4; n++) begin
+-      lane_low_cycle[n] = 0;
+       lane_drain_percent[n] = 100;
+     end
+     any_lane_low_cycle = 0;
+@@ -1267,6 +1445,8 @@
      swap_request = 0;
      checks_armed = 0;
      reset_end_cycle = 0;
