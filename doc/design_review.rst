@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan.
 They worked concrete cases through it and reported faults that they could show.
 A second reading of the plan added cases 14 to 18, our own reading while writing the specification added 19 to 21, and a review of what landed at the base revision's first full sign-off added 23 to 28.
-Reviews of the plan's later sections added 29 to 34 (speed grade), 35 to 40 (spare cells and the metal fix) and 41 to 46 (the functional fix in the framing partition); 47 to 49 came from our own work on that fix.
+Reviews of the plan's later sections added 29 to 34 (speed grade), 35 to 40 (spare cells and the metal fix), 41 to 46 (the functional fix in the framing partition) and 50 to 55 (the APB reset fix, ``a3``); 47 to 49 came from our own work on the framing fix, and 56 from the review of release 1.3.
 Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg.
 
@@ -262,3 +262,38 @@ Bench runs are named by their ``+test`` plusarg.
      - serious
      - The top-level bench's patch holds lone pairs of 1-word packets to ``dac_frame`` exactly 41 cycles after the Y packet's ``tlast`` (43 released, 37 with that mutant), and the specification gives the figure.
      - framing-a2 with ``--release`` (26 of 30; runs/release-1.3.rst)
+   * - 50
+     - With ``presetn`` falling 1 ns before an edge while the bridge waits in ``WAIT`` (or sits in ``IDLE``) with the handshake idle, ``psel`` and ``penable`` still stand at that edge and the retimed reset is still 0, so the access launches with its own address and data. Dropping it whole would take the asynchronously asserted reset into the request path, and the interface says that a transfer kept up across ``presetn`` is carried out again.
+     - serious
+     - The rule is stated at the ports by the first ``pclk`` edge after the fall: an access whose phase still stands there may be taken with its own address and data, unanswered; one whose phase has dropped before it is never taken (specification, APB reset fix).
+     - ``apb_reset``'s fixed phase in ``a3``'s bench: falls 0.5 to 1.5 ns before the launching edge in ``WAIT`` and ``IDLE`` with the transfer held, accepting the old or the written value and no change elsewhere (runs/apb-reset-fix-a3.rst)
+   * - 51
+     - A fixed phase on a running block would pass the defective RTL, since with ``CTRL.ENABLE`` at 1 every configuration write is refused, and the requester's idle values are drawn at random (half of them reads, most addresses unmapped).
+     - serious
+     - The read-back cases run on a disabled, idle block with the bus driven to a fixed configuration write during the reset; one running case carries a ``CTRL`` write with ``ENABLE`` at 0 and checks that frames go on.
+     - the fixed phase fails on ``a2``'s RTL in the ``WAIT`` cases and passes on ``a3``'s; ``a3-bench-cases`` (a copy of ``a3``'s bridge without the access phase in the ``WAIT`` launch is refused)
+   * - 52
+     - "Only spare and tie cells take new connections" is never true of a metal fix: the input that takes the new term moves to a spare's output.
+     - minor
+     - No cell is added, moved or resized; the spare and tie cells and the pins that the change moves are reconnected, and the record lists them.
+     - build/modulator/a3/change_nets.rpt, sign-off ``frozen`` on modulator-a3 (runs/apb-reset-fix-a3.rst)
+   * - 53
+     - The request crossing was to be read at FF, where it has no check: the constraints make hold between ``pclk`` and ``clk`` a false path, and the crossing's bound is a ``set_max_delay`` at SS.
+     - minor
+     - The bound is read at SS before and after, and FF hold on the new paths from ``apb_psel`` and ``apb_penable`` into ``request``, the state and the request gate's enable.
+     - build/modulator/a3/bridge_paths_before.rpt and change_paths.rpt, sign-off ``slack`` (runs/apb-reset-fix-a3.rst)
+   * - 54
+     - The bar on ``presetn`` in the request path would also bar the retiming flop, through which the bridge's reset must come.
+     - minor
+     - "Other than through the retiming flop".
+     - the fix takes ``psel`` and ``penable`` alone (eco/a3/rtl.patch); sign-off ``crossings`` on modulator-a3
+   * - 55
+     - "No random call" and "while frames run" conflicted, since starting traffic draws tables, taps and packets from the seed.
+     - minor
+     - The running case uses fixed tables, taps and packets.
+     - ``apb_reset``'s fixed phase in ``a3``'s bench (runs/apb-reset-fix-a3.rst)
+   * - 56
+     - Three hand-made faults in ``a2``'s new term survive both benches (``ready | loaded == 1``, ``ready | loaded == 0 & available``, and the payload step taking the new term), since no run makes the gearbox's second word late and neither bench looks for a gap inside a frame at the framing partition's lane ports.
+     - minor
+     - The framing bench's gap check is made exact: once a frame's first word is out, a lane may miss a cycle only where its ready was low two cycles before. The second fault starts every packet frame a cycle early and was already caught. The other two are proved to behave as ``a2`` from reset: the reader queues a frame's second word the cycle after its first, so the window never holds one word in ``PRIME`` with nothing available, nor one word with a queue word at hand in a packet frame's payload.
+     - ``a2-bench-cases`` (the early start and a crossbar that registers ready twice are refused), ``a2-term-proof`` and ``a2-term-proof-case`` (runs/apb-reset-fix-a3.rst)

@@ -14,6 +14,7 @@ SUPPLY_LAYER.lane := M5
 SUPPLY_LAYER.framing := M5
 SUPPLY_LAYER.modulator := M9
 HANDOFF_CHECKS.a2 := handoff-a2-checks
+HANDOFF_CHECKS.a3 := handoff-a3-checks
 
 .PHONY: handoff handoff-revision handoff-views timing-groups timing-groups-case compare-top-view top-view-comparison
 
@@ -24,6 +25,7 @@ handoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory REVISION=a0 handoff-revision
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory REVISION=a1 handoff-revision
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory REVISION=a2 handoff-revision
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory REVISION=a3 handoff-revision
 
 handoff-views: $(HANDOFF_LOG_DIR)/modulator.views
 
@@ -82,7 +84,7 @@ plain_sdc = sed -e '/^\# \(generated-by\|libraries\):/d' -e 's/ -library [^ ]*//
 
 # The base revision hands over the partitions' views that the top was built on. An ECO revision's
 # views are made again from its ECO databases at its period, whether or not its round changed cells;
-# a1's partitions are a0's; a2's lanes are a0's and its framing partition a2's.
+# a1's partitions are a0's; a2's and a3's lanes are a0's and their framing partition a2's.
 ifneq ($(REVISION),base)
 $(HANDOFF_LOG_DIR)/%.views: $(HANDOFF_LOG_DIR)/%.inputs
 	$(call handoff_views,$(HANDOFF_REVISION_DIR)/$*,$*,)
@@ -148,6 +150,25 @@ handoff-a2-checks: scripts/compare_cell.py
 	    --same $(BUILD)/framing/a2/final.gds --differs $(BUILD)/framing/a0/final.gds \
 	    > $(HANDOFF_REVISION_DIR)/checks/framing_cell.rpt
 	cp runs/spare-groups.txt $(HANDOFF_REVISION_DIR)/checks/spare-groups.txt
+
+# CHECKS OF a3
+# a3's top GDS must hold framing a2's layout and lane a0's, and the spare cells left after a1, a2
+# and a3 go with the views, with the top's spare map after a3 and a3's change map.
+.PHONY: handoff-a3-checks
+handoff-a3-checks: scripts/compare_cell.py
+	$(call require_netlists,$(BUILD)/modulator/a3/final.gds $(BUILD)/framing/a2/final.gds $(BUILD)/framing/a0/final.gds \
+	    $(BUILD)/lane/a0/final.gds $(BUILD)/lane/final.gds $(BUILD)/modulator/a3/spares_after.png \
+	    $(BUILD)/modulator/a3/change_map.png)
+	mkdir -p $(HANDOFF_REVISION_DIR)/checks
+	$(PYTHON_EXE) scripts/compare_cell.py --top $(BUILD)/modulator/a3/final.gds --cell framing \
+	    --same $(BUILD)/framing/a2/final.gds --differs $(BUILD)/framing/a0/final.gds \
+	    > $(HANDOFF_REVISION_DIR)/checks/framing_cell.rpt
+	$(PYTHON_EXE) scripts/compare_cell.py --top $(BUILD)/modulator/a3/final.gds --cell lane \
+	    --same $(BUILD)/lane/a0/final.gds --differs $(BUILD)/lane/final.gds \
+	    > $(HANDOFF_REVISION_DIR)/checks/lane_cell.rpt
+	cp runs/spare-groups.txt $(HANDOFF_REVISION_DIR)/checks/spare-groups.txt
+	cp $(BUILD)/modulator/a3/spares_after.png $(HANDOFF_REVISION_DIR)/checks/spares_after_a3.png
+	cp $(BUILD)/modulator/a3/change_map.png $(HANDOFF_REVISION_DIR)/checks/change_map_a3.png
 
 # TIMING BY GROUP
 # The revision's routed levels under the top, one corner a session, with reports beside the views.

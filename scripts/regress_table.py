@@ -149,8 +149,13 @@ def classes_of(runs):
     return {(run["bench"], run["test"], run["simulator"], run["class"]) for run in runs if not run["passed"]}
 
 
-def check_against(runs, reference_path, forbidden):
+def check_against(runs, reference_path, forbidden, forbidden_tests=()):
     problems = []
+    for test in forbidden_tests:
+        failed = [run for run in runs if not run["passed"] and run["test"] == test]
+        for key in sorted({(run["bench"], run["simulator"]) for run in failed}):
+            seeds = sorted_seeds(run["seed"] for run in failed if (run["bench"], run["simulator"]) == key)
+            problems.append(f"{key[0]} {test} {key[1]}: fails at seeds {' '.join(seeds)}")
     for key in sorted(classes_of(runs)):
         if forbidden and forbidden in key[3]:
             seeds = sorted_seeds(run["seed"] for run in runs if not run["passed"]
@@ -226,7 +231,7 @@ def command_table(arguments):
     for run in runs:
         run["set"] = arguments.set
     reference = Path(arguments.against) if arguments.against else None
-    problems += check_against(runs, reference, arguments.forbid)
+    problems += check_against(runs, reference, arguments.forbid, arguments.forbid_test or [])
 
     text = [f"Seed regression, set {arguments.set}", "",
             f"Sources: {arguments.sources}",
@@ -293,6 +298,7 @@ def main():
     table.add_argument("--simulator", action="append", required=True)
     table.add_argument("--against", help="results.json of the set whose failure classes are known")
     table.add_argument("--forbid", help="text of a failure class that no run may show")
+    table.add_argument("--forbid-test", action="append", help="a test that may fail at no seed")
     table.add_argument("--note", action="append")
 
     combine = commands.add_parser("combine", help="join the tables of several sets")

@@ -5,11 +5,26 @@ source flow/steps/eco_repair.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set_thread_count $::env(PNR_THREADS)
 
-# A change of function in metal alone on the tape-out database a0. The change script rewires
-# spare cells that a0 placed and routes the nets that it touched; every cell keeps its master and
-# place, fill included. The partitions are a0's.
+# A change of function in metal alone on the tape-out database a0, or on a later revision's layout
+# (BASE_REVISION). The change script rewires spare cells that a0 placed and routes the nets that it
+# touched; every cell keeps its master and place, fill included. The partitions' views are a0's
+# unless PARTITION_VIEWS names another revision for a block (framing=a2).
 set revision $::env(REVISION)
-set base_dir $::build_dir/a0
+set base_revision a0
+if {[info exists ::env(BASE_REVISION)]} {
+    set base_revision $::env(BASE_REVISION)
+}
+set base_dir $::build_dir/$base_revision
+set view_revisions [dict create]
+foreach block $::hardened_blocks {
+    dict set view_revisions $block a0
+}
+if {[info exists ::env(PARTITION_VIEWS)]} {
+    foreach entry $::env(PARTITION_VIEWS) {
+        lassign [split $entry =] block view
+        dict set view_revisions $block $view
+    }
+}
 set change_dir $::build_dir/$revision
 set change_script flow/$::env(LEVEL)/$revision.tcl
 if {[info exists ::env(CHANGE_SCRIPT)]} {
@@ -58,6 +73,11 @@ proc spare {name} {
     }
     if {[dict exists $::used_spares $name]} {
         error "$name is used twice"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            error "$name already drives [[$iterm getNet] getName]"
+        }
     }
     dict set ::used_spares $name 1
     return $inst
@@ -129,7 +149,7 @@ read_kit_liberty {SS FF}
 set ::hardened_blocks $blocks
 foreach block $::hardened_blocks {
     foreach corner {SS FF} {
-        read_liberty -corner $corner build/$block/a0/abstract/${block}_$corner.lib
+        read_liberty -corner $corner build/$block/[dict get $view_revisions $block]/abstract/${block}_$corner.lib
     }
 }
 read_db $base_dir/final.odb
@@ -142,7 +162,7 @@ read_constraints $func_constraints
 
 set slack_report $change_dir/change_slack.rpt
 file delete $slack_report
-report_corner_slack $slack_report a0
+report_corner_slack $slack_report $base_revision
 report_worst_paths $change_dir/paths_before.rpt
 set base_cells [placed_cells]
 set base_pins [net_pins]
@@ -151,7 +171,7 @@ set ::used_spares [dict create]
 global_route -start_incremental
 source $change_script
 
-# Every cell of a0 keeps its master, place and orientation, and none is added or removed.
+# Every cell of the base layout keeps its master, place and orientation, and none is added or removed.
 set changed 0
 set cells_now [placed_cells]
 if {[dict size $cells_now] != [dict size $base_cells]} {
@@ -164,7 +184,7 @@ dict for {name state} $base_cells {
     }
 }
 if {$changed} {
-    error "$changed cells of a0 changed master, place or orientation"
+    error "$changed cells of $base_revision changed master, place or orientation"
 }
 
 # ROUTING
@@ -179,10 +199,24 @@ dict for {name pins} $pins_now {
 }
 dict for {name pins} $base_pins {
     if {![dict exists $pins_now $name]} {
-        error "net $name of a0 is gone"
+        error "net $name of $base_revision is gone"
     }
 }
+# A net that the change script lists in keep_wires only gains loads: it keeps its wires, and the
+# router adds the branch, so that no layer changes where the net runs far from the change.
+if {![info exists ::keep_wires]} {
+    set ::keep_wires {}
+}
 foreach name $touched {
+    if {$name in $::keep_wires} {
+        set gained [lmap pin [dict get $pins_now $name] { expr {$pin in [dict get $base_pins $name] ? [continue] : $pin} }]
+        set lost [lmap pin [dict get $base_pins $name] { expr {$pin in [dict get $pins_now $name] ? [continue] : $pin} }]
+        if {$lost ne {}} {
+            error "net $name keeps its wires but loses $lost"
+        }
+        puts "change: net $name keeps its wires and gains $gained"
+        continue
+    }
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
