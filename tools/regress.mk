@@ -155,7 +155,9 @@ regress:
 # bench; each must pass. The build takes the regression's options.
 A3_ON_A2_BENCH := $(BUILD)/tests-a3/a2_bench_verilator
 A3_ON_A2_BENCH_SEEDS := 4 20
-A3_ON_A2_BENCH_FILES = $(REGRESS_MODELS) $(patsubst build/a2/source/rtl/%,$(A3_SOURCE)/rtl/%,$(call design_files,modulator-a2)) \
+A3_ON_A2_BENCH_RTL = $(A3_SOURCE)/rtl
+A3_ON_A2_BENCH_FILES = $(REGRESS_MODELS) \
+	$(patsubst build/a2/source/rtl/%,$(A3_ON_A2_BENCH_RTL)/%,$(call design_files,modulator-a2)) \
 	$(call design_bench_files,modulator-a2)
 
 .PHONY: a3-on-a2-bench-verilator
@@ -167,6 +169,8 @@ a3-on-a2-bench-verilator: a2-source a3-source
 	@status=0; for seed in $(A3_ON_A2_BENCH_SEEDS); do \
 	    timeout -k 10 $(REGRESS_TIMEOUT) $(A3_ON_A2_BENCH)/obj/bench +verilator+seed+1 +test=apb_reset +seed=$$seed \
 	        +period_ns=0.9259 > $(A3_ON_A2_BENCH)/logs/apb_reset_$$seed.log 2>&1 || status=1; \
-	    tail -n 1 $(A3_ON_A2_BENCH)/logs/apb_reset_$$seed.log | grep -q "^BENCH PASS" || status=1; \
+	    grep -v "^- " $(A3_ON_A2_BENCH)/logs/apb_reset_$$seed.log | tail -n 1 | grep -q "^BENCH PASS" || status=1; \
+	    ! grep -qE "BENCH FAIL|^ERROR|%Error|[Ff]atal|[Aa]ssertion failed" $(A3_ON_A2_BENCH)/logs/apb_reset_$$seed.log \
+	        || status=1; \
 	    echo "apb_reset seed $$seed: $$(grep -E '^BENCH' $(A3_ON_A2_BENCH)/logs/apb_reset_$$seed.log | tail -n 1)"; \
 	done; exit $$status
