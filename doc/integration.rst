@@ -4,7 +4,7 @@ Kirriemuir-MOD integration notes
 Kirriemuir-MOD goes to chip integration as one hardened block, ``modulator``.
 It holds four copies of the hardened ``lane`` partition, one ``framing`` partition and the top's own logic (APB register file, frame-alignment controller and DAC sample registers), with 12 register-file macros.
 Function, ports and registers are given in the Kirriemuir-MOD specification and the Kirriemuir-MOD interface.
-These notes give what the chip needs to place, power, clock, constrain and test the block, for both revisions.
+These notes give what the chip needs to place, power, clock, constrain and test the block, for every revision.
 
 Figures whose source is a path under build/ were read from the layouts of the end-to-end sign-off run (runs/end-to-end-signoff.rst), which ``make`` rebuilds identically from commit "Time the ECO revision at 888.8 ps, hold it to its own goals, and run the own checks on it", and from the project's checks on those layouts.
 Sign-off figures come from the same run.
@@ -480,7 +480,7 @@ The following figures therefore rest on the typical-only model and are estimates
 Views and revisions
 -------------------
 
-``make handoff`` builds the views of every revision into build/handoff/base, eco, 1200, a0, a1 and a2.
+``make handoff`` builds the views of every revision into build/handoff/base, eco, 1200, a0, a1, a2 and a3.
 
 .. list-table::
    :header-rows: 1
@@ -527,10 +527,14 @@ Views and revisions
      - 833.3 ps (1.2 GHz)
      - ``CTRL.OFFSET`` made in metal alone on the top's ``a0`` layout
      - build/handoff/a1
-   * - a2 (for tape-out)
+   * - a2
      - 833.3 ps (1.2 GHz)
      - the 2-word frame rate made in metal alone on the framing partition's ``a0`` layout, with ``a1``'s top
      - build/handoff/a2
+   * - a3 (for tape-out)
+     - 833.3 ps (1.2 GHz)
+     - the APB bridge's reset fix made in metal alone on ``a2``'s top, with ``a0``'s lanes and ``a2``'s framing partition
+     - build/handoff/a3
 
 The ECO round sizes cells, swaps threshold voltages and adds buffers, with the clock nets left as they are, and stops if more than 4% of a level's instances would change.
 It adds no flops, and its sign-off holds the logic, pins, outline and clock tree to the routed base, so the outline, pins, supply pins, scan chains and clock roots above hold for both revisions.
@@ -543,14 +547,26 @@ The sign-off state of each revision is kept in the README and under runs/.
 Tape-out revision and spare cells
 ---------------------------------
 
-Revision ``a2`` is the one meant for tape-out.
-It is built on ``a0``, the 1.2 GHz grade's layouts with groups of spare cells, by two changes made in metal alone: ``a1``, ``CTRL.OFFSET`` (Kirriemuir-MOD interface, Registers), which changes the top only, and ``a2``, which lets each framing stream send a 2-word frame every 8 cycles and changes the framing partition only.
-``a2`` holds ``a0``'s lanes, ``a2``'s framing partition and ``a1``'s top, and its top GDS is merged anew with the framing partition of ``a2``.
-A chip that takes ``a2`` takes the top's GDS, netlist and views from build/handoff/a2 and the partitions' from the same folder.
-build/handoff/a2/checks holds the comparison that shows the framing cell of the top's GDS equal to framing ``a2``'s GDS and different from ``a0``'s, and the spare record.
+Revision ``a3`` is the one meant for tape-out.
+It is built on ``a0``, the 1.2 GHz grade's layouts with groups of spare cells, by three changes made in metal alone: ``a1``, ``CTRL.OFFSET`` (Kirriemuir-MOD interface, Registers), which changes the top only, ``a2``, which lets each framing stream send a 2-word frame every 8 cycles and changes the framing partition only, and ``a3``, which lets the APB bridge launch a waiting request only while its access phase stands and changes the top only.
+``a3`` holds ``a0``'s lanes, ``a2``'s framing partition and its own top, and its top GDS is merged with lane ``a0``'s and framing ``a2``'s layouts.
+A chip that takes ``a3`` takes the top's GDS, netlist and views from build/handoff/a3 and the partitions' from the same folder.
+build/handoff/a3/checks holds the comparisons that show the framing cell of the top's GDS equal to framing ``a2``'s GDS and different from ``a0``'s, and the lane cell equal to lane ``a0``'s and different from the base revision's, with the spare record, the top's spare map after ``a3`` and ``a3``'s change map.
 
-Every released revision before ``a2`` (base, ECO, 1200, ``a0`` and ``a1``) carries one defect of function: a stream of 2-word frames (H = 1, W = 1) on a continuous input makes a frame every 9 cycles, while its carrier's lanes take one every 8, so 2 idle cycles follow every frame on both lanes of the carrier.
-Frames of 3 words and more are not affected.
+Two defects of function are fixed in the later revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect
+     - Revisions that carry it
+     - Effect
+   * - 2-word frame rate
+     - base, ECO, 1200, ``a0``, ``a1``
+     - a stream of 2-word frames (H = 1, W = 1) on a continuous input makes a frame every 9 cycles, while its carrier's lanes take one every 8, so 2 idle cycles follow every frame on both lanes of the carrier; frames of 3 words and more are not affected
+   * - Stale APB request at ``presetn``
+     - base, ECO, 1200, ``a0``, ``a1``, ``a2``
+     - when ``presetn`` falls while an access waits for the previous handshake and the requester drops ``psel`` and ``penable`` at the reset, the core side takes an access with whatever ``paddr``, ``pwrite`` and ``pwdata`` the bus carries in the next ``pclk`` edge; on a running block it can clear ``CTRL.ENABLE`` or the counters, on a disabled one write any configuration register
 
 Every group holds two ``SDFHx1``, two each of ``INVx2``, ``BUFx2``, ``NAND2xp5``, ``NOR2xp67`` and ``XOR2xp5``, one each of ``AO22x1``, ``AOI22xp5`` and ``OAI22xp5``, and its own ``TIEHIx1`` and ``TIELOx1``, all RVT.
 Inputs sit on the group's ties and outputs are open.
@@ -562,7 +578,7 @@ Each spare flop is clocked from the nearest ungated leaf of ``clk`` and is on no
    * - Level
      - Groups
      - Where
-     - Left after ``a1`` and ``a2``
+     - Left after ``a1``, ``a2`` and ``a3``
    * - ``lane`` (each copy)
      - 9 (``spare_00`` to ``spare_08``)
      - 3 x 3 over the core
@@ -574,7 +590,7 @@ Each spare flop is clocked from the nearest ungated leaf of ``clk`` and is on no
    * - ``modulator``
      - 32 (``spare_00`` to ``spare_31``)
      - 14 along the DAC strip (``spare_00`` to ``spare_13``), 3 in each lane channel (``spare_14`` to ``spare_22``), 9 in the band under the lanes (``spare_23`` to ``spare_31``)
-     - 512 of 544 cells, 20 groups whole; ``a1`` used both XORs of ``spare_00``, 02, 04, 06, 07, 09, 11 and 13, a buffer of ``spare_03`` and ``spare_10``, a NOR2 and the AO22 of ``spare_27`` and 12 cells of ``spare_28``
+     - 509 of 544 cells, 20 groups whole; ``a1`` used both XORs of ``spare_00``, 02, 04, 06, 07, 09, 11 and 13, a buffer of ``spare_03`` and ``spare_10``, a NOR2 and the AO22 of ``spare_27`` and 12 cells of ``spare_28``; ``a3`` used a NAND2, the other NOR2 and an INV of ``spare_27``, which keeps 12 of its 17 cells
 
-runs/spare-groups.txt (made by ``make spare-record``) lists every group's point and every cell's master and place, the leaf of each spare flop with its clock arrival at SS and FF and its offset from the mean of the other registers on that leaf, and the spares that ``a1`` and ``a2`` used.
-The maps are doc/images/spares_lane.png, spares_framing.png and spares_modulator.png.
+runs/spare-groups.txt (made by ``make spare-record``) lists every group's point and every cell's master and place, the leaf of each spare flop with its clock arrival at SS and FF and its offset from the mean of the other registers on that leaf, and the spares that ``a1``, ``a2`` and ``a3`` used.
+The maps are doc/images/spares_lane.png, spares_framing.png and spares_modulator.png, and doc/images/spares_modulator_after_a3.png shows the top's cells free and used after ``a3``.
