@@ -1,6 +1,6 @@
 --- a/tb/modulator_tb.sv
 +++ b/tb/modulator_tb.sv
-@@ -1672,6 +1672,354 @@
+@@ -1672,6 +1672,376 @@
      stop_and_wait_idle();
    endtask
  
@@ -30,11 +30,6 @@
 +    phase_hold_t  hold;
 +  } reset_case_t;
 +
-+  localparam bit [2:0]  BRIDGE_IDLE = 3'd0;
-+  localparam bit [2:0]  BRIDGE_WAIT = 3'd1;
-+  localparam bit [2:0]  BRIDGE_REQUEST = 3'd2;
-+  localparam bit [2:0]  BRIDGE_RESPOND = 3'd3;
-+  localparam bit [2:0]  BRIDGE_CONFIRM = 3'd4;
 +  localparam bit [11:0] RESET_BUS_ADDRESS = 12'h154;   // stream 1 HEADER_PATTERN
 +  localparam bit [31:0] RESET_BUS_DATA = 32'hC3A5_5A3C;
 +  localparam bit [31:0] RESET_BUS_OLD = 32'h1ACF_FC1D;
@@ -51,22 +46,37 @@
 +    endcase
 +  endfunction
 +
-+  // Called 3 ns after a pclk edge, so the bridge's state and handshake hold until the next one.
-+  function automatic bit at_reset_point(reset_point_t point);
-+    bit [2:0] state;
-+    bit       handshake_idle;
-+    state = dut.u_apb_bridge.state;
-+    handshake_idle = dut.u_apb_bridge.handshake_idle;
++  // Edge after the setup edge before which presetn falls. The bridge's state cannot be seen at the
++  // ports, so the WAIT and late REQUEST points rest on the handshake's timing from a fixed phase of
++  // clk, with the previous access answered at the setup edge for the WAIT points.
++  function automatic int fall_edge(reset_point_t point);
 +    case (point)
-+      AT_IDLE: return state == BRIDGE_IDLE && apb_psel && apb_penable && handshake_idle;
-+      AT_WAIT_EARLY: return state == BRIDGE_WAIT && !handshake_idle;
-+      AT_WAIT: return state == BRIDGE_WAIT && handshake_idle;
-+      AT_REQUEST_FIRST: return state == BRIDGE_REQUEST;
-+      AT_REQUEST_LAST: return state == BRIDGE_REQUEST && dut.u_apb_bridge.respond_core;
-+      AT_RESPOND: return state == BRIDGE_RESPOND;
-+      default: return state == BRIDGE_CONFIRM;
++      AT_IDLE: return 2;
++      AT_WAIT_EARLY: return 3;
++      AT_WAIT: return 4;
++      AT_REQUEST_FIRST: return 3;
++      AT_REQUEST_LAST: return 5;
++      default: return 0;
 +    endcase
 +  endfunction
++
++  // Returns 2 ns after the first pclk edge that a clk edge follows by 0.3 to 0.55 of its period.
++  // At the default clk period that phase moves by 0.2 of the period each pclk cycle, so a match
++  // comes within a few edges.
++  task automatic align_to_core_clock();
++    realtime edge_time;
++    realtime delay;
++    for (int n = 0; n < 64; n++) begin
++      @(posedge pclk);
++      edge_time = $realtime;
++      @(posedge clk);
++      delay = $realtime - edge_time;
++      if (delay >= 0.3 * clk_period && delay < 0.55 * clk_period) begin
++        break;
++      end
++    end
++    #(edge_time + 2.0 - $realtime);
++  endtask
 +
 +  // A fixed write on the idle bus, in place of the requester's idle values
 +  function automatic void reset_bus_idle(bit [11:0] address, bit [31:0] data);
@@ -111,6 +121,7 @@
 +    bit        answered;
 +    bit        allow_old;
 +    bit        allow_written;
++    int        edges;
 +    int        cycles;
 +
 +    fault = "";
@@ -119,11 +130,12 @@
 +    answer_error = 0;
 +    bus_old = registers.shadow[bus_address];
 +
-+    // leading access
++    // leading access, from a fixed phase of clk
++    align_to_core_clock();
 +    if (registers.ctrl_enable) begin
-+      read_register(target, value);
++      register_access(0, target, 0, value, error, aborted, 1);
 +    end else begin
-+      write_register(target, old_value);
++      register_access(1, target, old_value, value, error, aborted, 1);
 +    end
 +    old_value = registers.shadow[target];
 +    if (test_case.point != AT_WAIT && test_case.point != AT_WAIT_EARLY) begin
@@ -141,29 +153,39 @@
 +    #(2.0);
 +    apb_penable = 1'b1;
 +    #(1.0);
++    edges = 1;
 +
-+    // step to the case's point, ending the transfer where it is answered on the way
-+    reached = at_reset_point(test_case.point);
-+    cycles = 0;
-+    while (!reached && cycles < 20) begin
-+      #(PCLK_PERIOD - 4.5);
-+      sampled = apb_psel && apb_pready === 1'b1;
-+      if (sampled) begin
-+        answer = apb_prdata;
-+        answer_error = apb_pslverr;
++    // Step to the cycle of the fall, ending the transfer where it is answered on the way. RESPOND
++    // is the cycle in which apb_pready stands and CONFIRM the one after it.
++    reached = 0;
++    while (!reached && edges < 20) begin
++      case (test_case.point)
++        AT_RESPOND: reached = apb_pready === 1'b1;
++        AT_CONFIRM: reached = answered;
++        default: reached = edges == fall_edge(test_case.point) - 1;
++      endcase
++      if (!reached) begin
++        #(PCLK_PERIOD - 4.5);
++        sampled = apb_psel && apb_pready === 1'b1;
++        if (sampled) begin
++          answer = apb_prdata;
++          answer_error = apb_pslverr;
++        end
++        @(posedge pclk);
++        #(2.0);
++        edges++;
++        if (sampled) begin
++          answered = 1;
++          reset_bus_idle(bus_address, bus_data);
++        end
++        #(1.0);
 +      end
-+      @(posedge pclk);
-+      #(2.0);
-+      if (sampled) begin
-+        answered = 1;
-+        reset_bus_idle(bus_address, bus_data);
-+      end
-+      #(1.0);
-+      reached = at_reset_point(test_case.point);
-+      cycles++;
 +    end
 +    if (!reached) begin
 +      fault = add_fault(fault, "point not reached");
++    end
++    if (answered && test_case.point < AT_RESPOND) begin
++      fault = add_fault(fault, $sformatf("answered before the fall, at edge %0d", edges));
 +    end
 +
 +    // presetn falls, and is held across 5 edges
@@ -355,7 +377,7 @@
    task automatic test_apb_reset();
      bit [31:0] value;
      bit [31:0] first;
-@@ -1798,6 +2146,9 @@
+@@ -1798,6 +2168,9 @@
      wait_cycles(500);
      drop_sources();
      stop_and_wait_idle();
