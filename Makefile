@@ -442,21 +442,21 @@ $(addprefix revision-floorplan-check-,$(LEVELS)): revision-floorplan-check-%:
 	$(LAYOUT_SCRIPT) scripts/check_floorplan.tcl > $(DFT_BUILD)/floorplan_check_$*.log 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL) |^floorplan check|Error" $(DFT_BUILD)/floorplan_check_$*.log; exit $$status
 
-# a1's top netlist with the OFFSET register taken out of its chain again, which the shift must
-# fail at the length that a1's stitch report gives.
+# The revision's top netlist (a1 or a later one) with the OFFSET register taken out of its chain
+# again, which the shift must fail at the length that the revision's stitch report gives.
 OFFSET_CHAIN_CASE := $(DFT_BUILD)/tests/offset_off_chain
 OFFSET_CHAIN_CASE_MESSAGE := scan shift: chain 39 fails
 
 .PHONY: offset-chain-case
 offset-chain-case: $(CELL_MODELS) scripts/scan_chains.tcl $(TB_DIR)/scan_shift_tb.sv tests/cases/offset_off_chain.tcl
-	$(call require_netlists,$(call level_netlists,modulator) $(BUILD)/modulator/a1/scan_chains.rpt)
+	$(call require_netlists,$(call level_netlists,modulator) $(call LAYOUT_DIR,modulator)/scan_chains.rpt)
 	mkdir -p $(OFFSET_CHAIN_CASE)
-	tclsh tests/cases/offset_off_chain.tcl $(BUILD)/modulator/a1/final.v $(OFFSET_CHAIN_CASE)/modulator.v
-	REVISION=a1 PARTITION_REVISION=a0 tclsh scripts/scan_chains.tcl modulator $(BUILD) \
+	tclsh tests/cases/offset_off_chain.tcl $(call LAYOUT_DIR,modulator)/final.v $(OFFSET_CHAIN_CASE)/modulator.v
+	REVISION=$(REVISION) PARTITION_REVISION="$(PARTITION_REVISION)" tclsh scripts/scan_chains.tcl modulator $(BUILD) \
 	    $(OFFSET_CHAIN_CASE)/modulator.chains $(OFFSET_CHAIN_CASE)/modulator.v
-	if $(call scan_shift_simulation,modulator,$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/a0/final.v) \
+	if $(call scan_shift_simulation,modulator,$(foreach block,$(PARTITIONS),$(call LAYOUT_DIR,$(block))/final.v) \
 	    $(OFFSET_CHAIN_CASE)/modulator.v,$(OFFSET_CHAIN_CASE)/modulator.chains,SCAN_APB_CLOCK,$(OFFSET_CHAIN_CASE)/shift.log); then \
-	    echo "the scan shift passed a1 with the OFFSET register off its chain"; exit 1; \
+	    echo "the scan shift passed $(REVISION) with the OFFSET register off its chain"; exit 1; \
 	fi
 	grep -F "$(OFFSET_CHAIN_CASE_MESSAGE)" $(OFFSET_CHAIN_CASE)/shift.log
 
@@ -931,8 +931,8 @@ vt-share-case: scripts/vt_share.tcl tests/cases/lane_rvt_to_slvt.tcl
 	$(call require_netlists,$(HIERARCHY_NETLISTS))
 	mkdir -p $(CASE_DIR)/lane_rvt_to_slvt
 	tclsh tests/cases/lane_rvt_to_slvt.tcl $(BUILD)/lane/final.v $(CASE_DIR)/lane_rvt_to_slvt/lane.v
-	$(call expect_failure,PARTITIONS="$(PARTITIONS)" NETLIST_lane=$(CASE_DIR)/lane_rvt_to_slvt/lane.v \
-	    tclsh scripts/vt_share.tcl,$(CASE_DIR)/lane_rvt_to_slvt/check.log,the SLVT check passed lanes of SLVT only,\
+	$(call expect_failure,PARTITIONS="$(PARTITIONS)" REVISION=$(REVISION) PARTITION_REVISION="$(PARTITION_REVISION)" \
+	    NETLIST_lane=$(CASE_DIR)/lane_rvt_to_slvt/lane.v tclsh scripts/vt_share.tcl,$(CASE_DIR)/lane_rvt_to_slvt/check.log,the SLVT check passed lanes of SLVT only,\
 	    VT_SHARE_CASE_MESSAGE)
 
 # A lane word budget of 20% of the period, which no crossbar register reaches.
@@ -1098,7 +1098,8 @@ a3-scan-shift a3-four-state a3-hierarchy-checks a3-floorplan-checks: a3-%: $(A3_
 	$(MAKE) --no-print-directory REVISION=a3 $(if $(filter hierarchy-checks,$*),$(REVISION_CHECKS),$*)
 
 a3-cases: $(A3_SOURCE)/applied
-	$(MAKE) --no-print-directory REVISION=a3 four-state-case flat-timing-case boundary-case a3-bench-cases
+	$(MAKE) --no-print-directory REVISION=a3 offset-chain-case four-state-case flat-timing-case boundary-case \
+	    vt-share-case a3-bench-cases
 
 REVISION_CHECKS := flat-timing hierarchy-clocks vt-share boundary-arrivals
 
