@@ -233,6 +233,24 @@ modulator-a2,setup_slack_ns,0.070398
 modulator-a2,synth_cells,1339
 modulator-a2,timed_endpoints,3634
 modulator-a2,wire_length_um,72622.9
+modulator-a3,bench_cycles,22890
+modulator-a3,bench_symbols_per_cycle,1
+modulator-a3,bench_workload_end_ns,17080.1
+modulator-a3,bench_workload_start_ns,9605.9
+modulator-a3,cell_area_um2,546.648
+modulator-a3,core_area_um2,48191.9
+modulator-a3,die_area_um2,48191.9
+modulator-a3,excepted_endpoints,344
+modulator-a3,exceptions,16
+modulator-a3,hold_slack_ns,0.006691
+modulator-a3,lane_rate_gbaud,1.20005
+modulator-a3,max_delays_ns,10.8333
+modulator-a3,period_ns,0.8333
+modulator-a3,power_mw,163.249
+modulator-a3,setup_slack_ns,0.070388
+modulator-a3,synth_cells,1343
+modulator-a3,timed_endpoints,3634
+modulator-a3,wire_length_um,72641.6
 modulator-eco,bench_cycles,22890
 modulator-eco,bench_symbols_per_cycle,1
 modulator-eco,bench_workload_end_ns,17080.1
