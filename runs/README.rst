@@ -278,3 +278,23 @@ A short record of each decision is in the file named in the last column.
      - 0
      - as recorded
      - release-1.3.rst
+   * - APB reset fix a3 (stale request at presetn)
+     - modulator
+     - 3 spares of group 27 rewired in metal on M2 to M4, sign-off PASS with --record
+     - 833.3: top +70.4
+     - 0
+     - top +6.7
+     - 0
+     - 0
+     - unchanged from a2
+     - apb-reset-fix-a3.rst
+   * - release 1.4
+     - lane, framing, modulator, seven revisions
+     - make release on 0bb967c: all 69 sign-off steps with --release and the hand-off passed in 202 min at the first try; make regress on four sets (a3: 494 runs, no failure)
+     - as recorded for each revision (figures equal)
+     - 0
+     - as recorded
+     - 0
+     - 0
+     - as recorded
+     - release-1.4.rst

@@ -124,7 +124,7 @@ flow/modulator/a3.tcl rewires the three spares in flow/steps/metal_eco.tcl's ses
     M2-M3: routed clean, but FAIL layers M4 V3 lie outside M2-M3
     M2-M4: routed clean within its layers
 
-``psel`` and ``penable`` run about 45 um from their port buffers to the bridge on M2 to M6, and only gain the NAND2's input, so the script lists them in ``keep_wires``: they keep their wires and the router adds a branch.
+``psel`` and ``penable`` run about 42 um from the last buffers of their port chains to the bridge (``penable`` on M2 to M6, ``psel`` on M2 to M4), and only gain the NAND2's input, so the script lists them in ``keep_wires``: they keep their wires and the router adds a branch.
 A first try without that destroyed their wires and routed them again, which changed M5, M6 and V5 even with their global routes held to M2-M5; no range up to M2-M5 passed.
 The kept try changes 9 nets (``_1179_``, ``_1645_``, the three new nets, ``net122``, ``net125`` and the group's tie nets ``spare_27_high`` and ``spare_27_low``) on M2 to M4 and V1 to V3: 6 masks, where ``a1`` changed 12 and ``a2`` 8 (build/modulator/a3/changed_layers.rpt).
 The router left no violation and ``check_wiring`` found no fault.
