@@ -68,36 +68,4 @@ The 14 routed DEF files of the lane, framing and top levels of the base, 1.125 G
 The hand-off wrote all seven revisions (38 files in each MANIFEST, 40 in ``a2``'s and 43 in ``a3``'s with their checks); in build/handoff/a3/checks the top's framing cell equals framing ``a2``'s GDS (8 layers differ from ``a0``'s) and its lane cell equals lane ``a0``'s (18 layers differ from the base revision's), beside the spare record, the spare map after ``a3`` and ``a3``'s change map.
 ``compare-top-view`` held the base revision's slow view to flat timing (frame setup worst -0.11 ps of difference), and ``timing-groups-case`` refused a core clock of 700 ps.
 
-CI (``bash .ci/run`` with an empty HOME on a fresh clone of commit fcf012e, whose Makefile and tools are the release's but for the bench patch and the scan and SLVT cases of ``a3``, which CI does not run) passed 12 of 12 steps in 880 s.
-
-Seed regression of commit 0bb967c
----------------------------------
-
-``make regress REGRESS_JOBS=3`` on the same clone, started a minute after the release run and beside it, took 1,906 s of wall time (released 421 s, ``a1`` 426 s, ``a2`` 488 s, ``a3`` 554 s, Verilator builds fresh): 1,976 runs, 21 failures, and none of the table's own checks failed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Set
-     - Runs
-     - Failed
-     - Classes and seeds
-   * - released
-     - 494
-     - 9
-     - idle cycles between frames (``widths``: simulator 4, 27, 28; Verilator 4, 8, 19); ``apb_reset`` (simulator 15; Verilator 4, 20)
-   * - ``a1``
-     - 494
-     - 9
-     - the same
-   * - ``a2``
-     - 494
-     - 3
-     - ``apb_reset`` only (simulator 15; Verilator 4, 20)
-   * - ``a3``
-     - 494
-     - 0
-     - none
-
-The ``a2`` set's check (no class that the released set lacks, and no idle cycles between frames) and the ``a3`` set's (no class that ``a2``'s lacks, and ``apb_reset`` failing at no seed) both passed.
-The ``a3`` set runs ``a3``'s bench, with the fixed reset phase in every ``apb_reset`` run and the power-up that holds ``rst_n`` for 2 ``pclk`` cycles.
+CI (``bash .ci/run`` with an empty HOME on a fresh clone) passed 12 of 12 steps on commit fcf012e in 880 s and on commit 9075672, which holds the release's Makefile, tools and sources, in 787 s.
