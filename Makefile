@@ -123,8 +123,8 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 BLOCK_LEFS :=
 BLOCK_GDS :=
-$(BUILD)/modulator/final.gds: BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef)
-$(BUILD)/modulator/final.gds: BLOCK_GDS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds)
+$(BUILD)/modulator/final.gds: private BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef)
+$(BUILD)/modulator/final.gds: private BLOCK_GDS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds)
 $(BUILD)/modulator/final.gds: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds)
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/steps/merge_gds.py
@@ -508,11 +508,11 @@ $(BUILD)/modulator/eco/equivalence/proved: ECO_BLOCK_LIBRARIES = \
 $(BUILD)/modulator/1200/equivalence/proved: ECO_BLOCK_LIBRARIES = \
 	$(foreach block,$(PARTITIONS),$(realpath $(BUILD)/$(block)/1200/abstract/$(block)_SS.lib))
 
-$(BUILD)/modulator/eco/final.gds: BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef)
-$(BUILD)/modulator/eco/final.gds: BLOCK_GDS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/eco/final.gds)
+$(BUILD)/modulator/eco/final.gds: private BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef)
+$(BUILD)/modulator/eco/final.gds: private BLOCK_GDS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/eco/final.gds)
 $(BUILD)/modulator/eco/final.gds: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/eco/final.gds)
-$(BUILD)/modulator/1200/final.gds: BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/1200/abstract/$(block).lef)
-$(BUILD)/modulator/1200/final.gds: BLOCK_GDS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/1200/final.gds)
+$(BUILD)/modulator/1200/final.gds: private BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/1200/abstract/$(block).lef)
+$(BUILD)/modulator/1200/final.gds: private BLOCK_GDS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/1200/final.gds)
 $(BUILD)/modulator/1200/final.gds: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/1200/final.gds)
 
 # TAPE-OUT DATABASE
@@ -563,8 +563,8 @@ $(BUILD)/%/a0/abstract.hash: $(BUILD)/%/a0/final.odb $(BUILD)/%/a0/final.v $(BUI
 $(BUILD)/modulator/a0.hash: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/a0/abstract/views.done)
 $(BUILD)/modulator/a0/equivalence/proved: ECO_BLOCK_LIBRARIES = \
 	$(foreach block,$(PARTITIONS),$(realpath $(BUILD)/$(block)/a0/abstract/$(block)_SS.lib))
-$(BUILD)/modulator/a0/final.gds: BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef)
-$(BUILD)/modulator/a0/final.gds: BLOCK_GDS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/a0/final.gds)
+$(BUILD)/modulator/a0/final.gds: private BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef)
+$(BUILD)/modulator/a0/final.gds: private BLOCK_GDS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/a0/final.gds)
 $(BUILD)/modulator/a0/final.gds: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/a0/final.gds)
 
 # The spare groups of every level with their places, cells and the flops' leaves, and the spares
@@ -629,8 +629,8 @@ $(BUILD)/modulator/a1/final.sdc: $(BUILD)/modulator/a1/final.odb ;
 $(BUILD)/modulator/a1/final.spef: $(BUILD)/modulator/a1/final.odb ;
 $(BUILD)/modulator/a1/scan_chains.rpt: $(BUILD)/modulator/a1/final.odb ;
 
-$(BUILD)/modulator/a1/final.gds: BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef)
-$(BUILD)/modulator/a1/final.gds: BLOCK_GDS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/a0/final.gds)
+$(BUILD)/modulator/a1/final.gds: private BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef)
+$(BUILD)/modulator/a1/final.gds: private BLOCK_GDS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/a0/final.gds)
 $(BUILD)/modulator/a1/final.gds: $(BUILD)/modulator/a1/final.def flow/steps/merge_gds.py \
 		$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/a0/final.gds)
 	$(PYTHON_EXE) flow/steps/merge_gds.py --def $< --top modulator --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -709,8 +709,8 @@ $(addprefix $(BUILD)/modulator/a2/,$(A2_TOP_FILES)): $(BUILD)/modulator/a2/%: $(
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(BUILD)/modulator/a2/final.gds: BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef)
-$(BUILD)/modulator/a2/final.gds: BLOCK_GDS = $(BUILD)/lane/a0/final.gds $(BUILD)/framing/a2/final.gds
+$(BUILD)/modulator/a2/final.gds: private BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef)
+$(BUILD)/modulator/a2/final.gds: private BLOCK_GDS = $(BUILD)/lane/a0/final.gds $(BUILD)/framing/a2/final.gds
 $(BUILD)/modulator/a2/final.gds: $(BUILD)/modulator/a2/final.def flow/steps/merge_gds.py \
 		$(BUILD)/lane/a0/final.gds $(BUILD)/framing/a2/final.gds
 	$(PYTHON_EXE) flow/steps/merge_gds.py --def $< --top modulator --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -780,8 +780,8 @@ $(BUILD)/modulator/a3/final.sdc: $(BUILD)/modulator/a3/final.odb ;
 $(BUILD)/modulator/a3/final.spef: $(BUILD)/modulator/a3/final.odb ;
 $(BUILD)/modulator/a3/scan_chains.rpt: $(BUILD)/modulator/a3/final.odb ;
 
-$(BUILD)/modulator/a3/final.gds: BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef)
-$(BUILD)/modulator/a3/final.gds: BLOCK_GDS = $(BUILD)/lane/a0/final.gds $(BUILD)/framing/a2/final.gds
+$(BUILD)/modulator/a3/final.gds: private BLOCK_LEFS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef)
+$(BUILD)/modulator/a3/final.gds: private BLOCK_GDS = $(BUILD)/lane/a0/final.gds $(BUILD)/framing/a2/final.gds
 $(BUILD)/modulator/a3/final.gds: $(BUILD)/modulator/a3/final.def flow/steps/merge_gds.py \
 		$(BUILD)/lane/a0/final.gds $(BUILD)/framing/a2/final.gds
 	$(PYTHON_EXE) flow/steps/merge_gds.py --def $< --top modulator --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
