@@ -107,7 +107,8 @@ $(BUILD)/framing/a2/count/proof.json: $(BUILD)/framing/synth.v $(BUILD)/framing/
 # a3's count starts from a proof of a2's synthesis of the top against a3's; the partitions are
 # black boxes in both, compared at their pins with the views that a3 takes.
 A3_BLOCK_LIBRARIES = $(realpath $(BUILD)/lane/a0/abstract/lane_SS.lib $(BUILD)/framing/a2/abstract/framing_SS.lib)
-$(BUILD)/modulator/a3/count/proof.json: $(BUILD)/modulator/a2/synth.v $(BUILD)/modulator/a3/synth.v
+$(BUILD)/modulator/a3/count/proof.json: $(BUILD)/modulator/a2/synth.v $(BUILD)/modulator/a3/synth.v \
+		$(BUILD)/lane/a0/abstract/views.done $(BUILD)/framing/a2/abstract/views.done
 	rm -rf $(@D)
 	mkdir -p $(@D)/equivalence
 	cp $(BUILD)/modulator/a2/synth.v $(@D)/equivalence/released.v
