@@ -21,6 +21,9 @@ check_rows_filled
 check_macros
 check_supplies
 set wiring_faults [check_wiring]
+if {$wiring_faults} {
+    error "$wiring_faults wiring faults"
+}
 
 # The database and DEF are written before extraction, which drops the router's patches.
 save_stage final
