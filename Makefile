@@ -961,7 +961,8 @@ channel-case: scripts/check_floorplan.tcl tests/cases/modulator_lane_moved_east.
 # finds its blocks'. Every step runs, even after one fails, and the summary gives each step's wall
 # time. SIGNOFF_FLAGS passes --record or --release to every sign-off run.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := $(LEVELS) $(addsuffix -eco,$(LEVELS)) $(addsuffix -1200,$(LEVELS)) eco-cap-case eco-equivalence-case \
+SIGNOFF_STEPS := $(LEVELS) final-wiring-case $(addsuffix -eco,$(LEVELS)) $(addsuffix -1200,$(LEVELS)) eco-cap-case \
+	eco-equivalence-case \
 	$(addprefix signoff-,$(LEVELS)) $(addsuffix -eco,$(addprefix signoff-,$(LEVELS))) \
 	$(addsuffix -1200,$(addprefix signoff-,$(LEVELS))) \
 	$(addsuffix -floorplan-check,$(LEVELS)) floorplan-check-case \
@@ -1102,6 +1103,25 @@ a3-cases: $(A3_SOURCE)/applied
 	    vt-share-case a3-bench-cases
 
 REVISION_CHECKS := flat-timing hierarchy-clocks vt-share boundary-arrivals
+
+# The final stage on a copy of the lane's routed database with two nets left open must stop on
+# its wiring faults. It runs in a folder of its own with copies of the flow and constraints, since
+# the stages read and write build/LEVEL.
+FINAL_WIRING_CASE := $(BUILD)/tests/final_wiring
+FINAL_WIRING_CASE_MESSAGE := 2 wiring faults
+
+.PHONY: final-wiring-case
+final-wiring-case: tests/cases/route_wires_destroyed.tcl flow/steps/final.tcl
+	$(call require_netlists,$(BUILD)/lane/route.odb)
+	rm -rf $(FINAL_WIRING_CASE)
+	mkdir -p $(FINAL_WIRING_CASE)/build/lane
+	cp -r flow constraints $(FINAL_WIRING_CASE)/
+	GOOD_ROUTE=$(BUILD)/lane/route.odb DAMAGED_ROUTE=$(FINAL_WIRING_CASE)/build/lane/route.odb \
+	    $(LAYOUT_SCRIPT) tests/cases/route_wires_destroyed.tcl > $(FINAL_WIRING_CASE)/damage.log 2>&1
+	cd $(FINAL_WIRING_CASE) && $(call expect_failure,LEVEL=lane PNR_THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(LAYOUT_SCRIPT) flow/steps/final.tcl,$(CURDIR)/$(FINAL_WIRING_CASE)/final.log,the final stage passed a route with open nets,\
+	    FINAL_WIRING_CASE_MESSAGE)
+	@test ! -e $(FINAL_WIRING_CASE)/build/lane/final.odb || { echo "the final stage wrote a database with open nets"; exit 1; }
 
 # A round whose changes pass the 4% cap stops before it writes a database.
 ECO_CAP_CASE := $(BUILD)/tests/eco_round_over_cap
