@@ -87,6 +87,31 @@ $(BUILD)/modulator/a3/final.odb: $(BUILD)/modulator/a3.hash
 	test -f $@ || { echo "no routing-layer range routed the change clean"; exit 1; }; \
 	echo "metal_eco $$(($$(date +%s) - start)) s" > $(@D)/metal_eco.time
 
+# a4: the APB bridge's answer at a core reset, on a3's top with a0's lanes and a2's framing
+# partition, tried on the fewest routing layers first as a3 is.
+$(BUILD)/modulator/a4/final.odb: $(BUILD)/modulator/a4.hash
+	@mkdir -p $(@D)
+	@rm -f $@ $(@D)/layer_tries.rpt
+	@start=$$(date +%s); \
+	for layers in $(A4_LAYER_TRIES); do \
+	  echo "LEVEL=modulator REVISION=a4 BASE_REVISION=a3 CHANGE_LAYERS=$$layers $(LAYPNR) -exit flow/steps/metal_eco.tcl"; \
+	  if LEVEL=modulator REVISION=a4 BASE_REVISION=a3 PARTITION_VIEWS="lane=a0 framing=a2" CHANGE_LAYERS=$$layers \
+	      CHANGE_NETS=$(BUILD)/modulator/a4/change_nets.tcl PNR_THREADS=$(PNR_THREADS) REPAIR_CORE_PERIOD=$(GRADE_CORE_PERIOD) \
+	      $(LAYPNR) -exit flow/steps/metal_eco.tcl > $(@D)/metal_eco_$$layers.log 2>&1; then \
+	    if python3 scripts/changed_layers.py $(BUILD)/modulator/a3/final.def $(@D)/final.def \
+	        $(@D)/changed_layers_$$layers.rpt $$layers > $(@D)/changed_layers_$$layers.log; then \
+	      echo "$$layers: routed clean within its layers" >> $(@D)/layer_tries.rpt; break; \
+	    fi; \
+	    echo "$$layers: routed clean, but $$(grep FAIL $(@D)/changed_layers_$$layers.log)" >> $(@D)/layer_tries.rpt; \
+	  else \
+	    echo "$$layers: $$(grep -m1 -E "route check|ERROR|Error" $(@D)/metal_eco_$$layers.log | cut -c1-160)" >> $(@D)/layer_tries.rpt; \
+	  fi; \
+	  rm -f $@; \
+	done; \
+	cat $(@D)/layer_tries.rpt; \
+	test -f $@ || { echo "no routing-layer range routed the change clean"; exit 1; }; \
+	echo "metal_eco $$(($$(date +%s) - start)) s" > $(@D)/metal_eco.time
+
 # The count starts from a proof of the released synthesis against the patched one, which must
 # differ; its log lists every differing register.
 $(BUILD)/framing/a2/count/proof.json: $(BUILD)/framing/synth.v $(BUILD)/framing/a2/synth.v
@@ -113,6 +138,24 @@ $(BUILD)/modulator/a3/count/proof.json: $(BUILD)/modulator/a2/synth.v $(BUILD)/m
 	mkdir -p $(@D)/equivalence
 	cp $(BUILD)/modulator/a2/synth.v $(@D)/equivalence/released.v
 	cp $(BUILD)/modulator/a3/synth.v $(@D)/equivalence/patched.v
+	{ echo "input_paths: [equivalence/released.v, equivalence/patched.v]"; \
+	  echo "verilog_design1_top: modulator"; echo "verilog_design2_top: modulator"; \
+	  echo "liberty_files: [$(call quoted_list,$(EQUIVALENCE_LIBRARIES) $(A3_BLOCK_LIBRARIES))]"; \
+	  echo "registers: paired"; echo "clock: [clk, pclk]"; echo "control_rule: off"; \
+	  echo "threads: $(PNR_THREADS)"; echo "budget_wall_s: 600"; \
+	  echo "max_reported_differences: 1000"; \
+	  echo "report_json: equivalence/report.json"; echo "log_file: equivalence/eqcheck.log"; } > $(@D)/equivalence/job.yaml
+	cd $$(realpath $(@D)) && $(EQCHECK) --config equivalence/job.yaml > equivalence/run.log 2>&1; \
+	    status=$$?; test $$status -eq 1 || { echo "the proof of the two syntheses ended with $$status, not a difference"; exit 1; }
+	cp $(@D)/equivalence/report.json $@
+
+# a4's count starts from a proof of a3's synthesis of the top against a4's, with the same views.
+$(BUILD)/modulator/a4/count/proof.json: $(BUILD)/modulator/a3/synth.v $(BUILD)/modulator/a4/synth.v \
+		$(BUILD)/lane/a0/abstract/views.done $(BUILD)/framing/a2/abstract/views.done
+	rm -rf $(@D)
+	mkdir -p $(@D)/equivalence
+	cp $(BUILD)/modulator/a3/synth.v $(@D)/equivalence/released.v
+	cp $(BUILD)/modulator/a4/synth.v $(@D)/equivalence/patched.v
 	{ echo "input_paths: [equivalence/released.v, equivalence/patched.v]"; \
 	  echo "verilog_design1_top: modulator"; echo "verilog_design2_top: modulator"; \
 	  echo "liberty_files: [$(call quoted_list,$(EQUIVALENCE_LIBRARIES) $(A3_BLOCK_LIBRARIES))]"; \

@@ -1,9 +1,9 @@
 # SEED REGRESSION
 # make regress runs every test of the top-level bench and of the framing partition's bench at each
 # run's sign-off seed and at REGRESS_SEEDS, in Poppy and in a Verilator build like the one that
-# sign-off's bench runs, on the released sources and on a1's, a2's and a3's. It is not part of CI.
+# sign-off's bench runs, on the released sources and on a1's to a4's. It is not part of CI.
 REGRESS_SEEDS ?= 4 8 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28
-REGRESS_SETS := released a1 a2 a3
+REGRESS_SETS := released a1 a2 a3 a4
 REGRESS_DIR := $(BUILD)/regress
 REGRESS_TABLE := python3 scripts/regress_table.py
 
@@ -16,15 +16,17 @@ REGRESS_FOLDERS.released = rtl tb model tests/framing
 REGRESS_FOLDERS.a1 = $(A1_SOURCE)/rtl $(A1_SOURCE)/tb $(A1_SOURCE)/model tests/framing
 REGRESS_FOLDERS.a2 = $(A2_SOURCE)/rtl $(A2_SOURCE)/tb $(A2_SOURCE)/model $(A2_SOURCE)/tests/framing
 REGRESS_FOLDERS.a3 = $(A3_SOURCE)/rtl $(A3_SOURCE)/tb $(A3_SOURCE)/model $(A3_SOURCE)/tests/framing
+REGRESS_FOLDERS.a4 = $(A4_SOURCE)/rtl $(A4_SOURCE)/tb $(A4_SOURCE)/model $(A4_SOURCE)/tests/framing
 regress_folder = $(word $(2),$(REGRESS_FOLDERS.$(1)))
 regress_rebase = $(patsubst rtl/%,$(call regress_folder,$(1),1)/%,$(patsubst tb/%,$(call regress_folder,$(1),2)/%,$(patsubst \
 	model/%,$(call regress_folder,$(1),3)/%,$(patsubst tests/framing/%,$(call regress_folder,$(1),4)/%,$(2)))))
 
-# The design lists of a1 already name its copy; a2 and a3 take the released names in their own copies.
+# The design lists of a1 already name its copy; a2 to a4 take the released names in their own copies.
 REGRESS_DESIGN.released = modulator
 REGRESS_DESIGN.a1 = modulator-a1
 REGRESS_DESIGN.a2 = modulator
 REGRESS_DESIGN.a3 = modulator
+REGRESS_DESIGN.a4 = modulator
 design_bench_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['bench']['files']))")
 extra_bench_files = $(shell python3 -c "import tomllib; c = tomllib.load(open('$(1)', 'rb')); \
 	print(' '.join(next(b['files'] for b in c['extra_bench'] if b['top'] == '$(2)')))")
@@ -123,10 +125,14 @@ REGRESS_CHECKS.a2 = --against $(REGRESS_DIR)/released/results.json \
 # The a3 set may show no failure class that a2's lacks, and no apb_reset failure at any seed.
 REGRESS_CHECKS.a3 = --against $(REGRESS_DIR)/a2/results.json --forbid-test apb_reset
 
+# The a4 set may show no failure class that a3's lacks, and no apb_reset or core_reset failure.
+REGRESS_CHECKS.a4 = --against $(REGRESS_DIR)/a3/results.json --forbid-test apb_reset --forbid-test core_reset
+
 .PHONY: regress $(addprefix regress-,$(REGRESS_SETS))
 regress-a1: a1-source
 regress-a2: a2-source
 regress-a3: a3-source
+regress-a4: a4-source
 
 $(addprefix regress-,$(REGRESS_SETS)): regress-%:
 	@mkdir -p $(REGRESS_DIR)/$*
@@ -138,7 +144,7 @@ $(addprefix regress-,$(REGRESS_SETS)): regress-%:
 	    --wall $$(($$(date +%s) - $$(cat $(REGRESS_DIR)/$*/start))) --bench modulator_tb --bench framing_tb \
 	    --simulator poppy --simulator verilator $(REGRESS_CHECKS.$*) $(REGRESS_NOTES)
 
-# The sets run one after another, so that a2 meets the released set's results and a3 meets a2's,
+# The sets run one after another, so that each set from a2 on meets the results of the one before,
 # and the cores stay within REGRESS_JOBS; a set that fails does not stop the next.
 regress:
 	@start=$$(date +%s); status=0; \
