@@ -391,7 +391,7 @@ What the ports do during and after a reset is given in the Kirriemuir-MOD interf
 
 * ``s0_axis_tready`` and ``s1_axis_tready`` fall as ``rst_n`` falls and stay low until the framing partition is out of reset. After each core reset, each stream drops its input up to and including the first word with ``tlast``.
 * ``dac_data``, ``dac_valid`` and ``dac_frame`` are 0 during a core reset and until the first frame reaches the output.
-* ``apb_pready`` is low while ``presetn`` is low. During a core reset alone, ``ID`` and ``BRIDGE`` still answer, and ``BRIDGE.CORE_RESET`` shows the reset.
+* ``apb_pready`` is low while ``presetn`` is low. During a core reset alone, ``ID`` and ``BRIDGE`` still answer, ``BRIDGE.CORE_RESET`` shows the reset, and a core access waits for its end unless the bridge registered its answer by the first ``pclk`` edge after ``rst_n`` fell (Kirriemuir-MOD interface, Where requests meet).
 
 Scan
 ----
@@ -480,7 +480,7 @@ The following figures therefore rest on the typical-only model and are estimates
 Views and revisions
 -------------------
 
-``make handoff`` builds the views of every revision into build/handoff/base, eco, 1200, a0, a1, a2 and a3.
+``make handoff`` builds the views of every revision into build/handoff/base, eco, 1200, a0, a1, a2, a3 and a4.
 
 .. list-table::
    :header-rows: 1
@@ -531,10 +531,14 @@ Views and revisions
      - 833.3 ps (1.2 GHz)
      - the 2-word frame rate made in metal alone on the framing partition's ``a0`` layout, with ``a1``'s top
      - build/handoff/a2
-   * - a3 (for tape-out)
+   * - a3
      - 833.3 ps (1.2 GHz)
      - the APB bridge's reset fix made in metal alone on ``a2``'s top, with ``a0``'s lanes and ``a2``'s framing partition
      - build/handoff/a3
+   * - a4 (for tape-out)
+     - 833.3 ps (1.2 GHz)
+     - the APB bridge's answer at a core reset made in metal alone on ``a3``'s top, with ``a0``'s lanes and ``a2``'s framing partition
+     - build/handoff/a4
 
 The ECO round sizes cells, swaps threshold voltages and adds buffers, with the clock nets left as they are, and stops if more than 4% of a level's instances would change.
 It adds no flops, and its sign-off holds the logic, pins, outline and clock tree to the routed base, so the outline, pins, supply pins, scan chains and clock roots above hold for both revisions.
@@ -547,13 +551,13 @@ The sign-off state of each revision is kept in the README and under runs/.
 Tape-out revision and spare cells
 ---------------------------------
 
-Revision ``a3`` is the one meant for tape-out.
-It is built on ``a0``, the 1.2 GHz grade's layouts with groups of spare cells, by three changes made in metal alone: ``a1``, ``CTRL.OFFSET`` (Kirriemuir-MOD interface, Registers), which changes the top only, ``a2``, which lets each framing stream send a 2-word frame every 8 cycles and changes the framing partition only, and ``a3``, which lets the APB bridge launch a waiting request only while its access phase stands and changes the top only.
-``a3`` holds ``a0``'s lanes, ``a2``'s framing partition and its own top, and its top GDS is merged with lane ``a0``'s and framing ``a2``'s layouts.
-A chip that takes ``a3`` takes the top's GDS, netlist and views from build/handoff/a3 and the partitions' from the same folder.
-build/handoff/a3/checks holds the comparisons that show the framing cell of the top's GDS equal to framing ``a2``'s GDS and different from ``a0``'s, and the lane cell equal to lane ``a0``'s and different from the base revision's, with the spare record, the top's spare map after ``a3`` and ``a3``'s change map.
+Revision ``a4`` is the one meant for tape-out.
+It is built on ``a0``, the 1.2 GHz grade's layouts with groups of spare cells, by four changes made in metal alone: ``a1``, ``CTRL.OFFSET`` (Kirriemuir-MOD interface, Registers), which changes the top only, ``a2``, which lets each framing stream send a 2-word frame every 8 cycles and changes the framing partition only, ``a3``, which lets the APB bridge launch a waiting request only while its access phase stands, and ``a4``, which makes the bridge's answer hold at a core reset, both in the top only.
+``a4`` holds ``a0``'s lanes, ``a2``'s framing partition and its own top, and its top GDS is merged with lane ``a0``'s and framing ``a2``'s layouts.
+A chip that takes ``a4`` takes the top's GDS, netlist and views from build/handoff/a4 and the partitions' from the same folder.
+build/handoff/a4/checks holds the comparisons that show the framing cell of the top's GDS equal to framing ``a2``'s GDS and different from ``a0``'s, and the lane cell equal to lane ``a0``'s and different from the base revision's, with the spare record, the top's spare map after ``a4`` and ``a4``'s change map.
 
-Two defects of function are fixed in the later revisions:
+Four defects of function are fixed in the later revisions:
 
 .. list-table::
    :header-rows: 1
@@ -567,6 +571,12 @@ Two defects of function are fixed in the later revisions:
    * - Stale APB request at ``presetn``
      - base, ECO, 1200, ``a0``, ``a1``, ``a2``
      - when ``presetn`` falls while an access waits for the previous handshake and the requester drops ``psel`` and ``penable`` at the reset, the core side takes an access with whatever ``paddr``, ``pwrite`` and ``pwdata`` the bus carries in the next ``pclk`` edge; on a running block it can clear ``CTRL.ENABLE`` or the counters, on a disabled one write any configuration register
+   * - ``apb_pready`` between ``pclk`` edges at ``rst_n``
+     - base, ECO, 1200, ``a0`` to ``a3``
+     - ``apb_pready`` falls when ``rst_n`` falls in the cycle that shows a core answer; a requester that still captures it completes the access, the bridge answers it again after the reset, and the requester takes that answer for its next access, whose write is lost or whose read returns the old response
+   * - answered access repeated after ``rst_n``
+     - base, ECO, 1200, ``a0`` to ``a3``
+     - the request stays up for two ``pclk`` cycles after the answer, so a core reset in that time, at 833.3 and 888.8 ps, makes the core side carry the answered access out again after the reset: a written register keeps the written value, a ``CTRL`` write of ``ENABLE`` leaves the block enabled, a write refused with ``PSLVERR`` lands
 
 Every group holds two ``SDFHx1``, two each of ``INVx2``, ``BUFx2``, ``NAND2xp5``, ``NOR2xp67`` and ``XOR2xp5``, one each of ``AO22x1``, ``AOI22xp5`` and ``OAI22xp5``, and its own ``TIEHIx1`` and ``TIELOx1``, all RVT.
 Inputs sit on the group's ties and outputs are open.
@@ -578,7 +588,7 @@ Each spare flop is clocked from the nearest ungated leaf of ``clk`` and is on no
    * - Level
      - Groups
      - Where
-     - Left after ``a1``, ``a2`` and ``a3``
+     - Left after ``a1`` to ``a4``
    * - ``lane`` (each copy)
      - 9 (``spare_00`` to ``spare_08``)
      - 3 x 3 over the core
@@ -590,7 +600,7 @@ Each spare flop is clocked from the nearest ungated leaf of ``clk`` and is on no
    * - ``modulator``
      - 32 (``spare_00`` to ``spare_31``)
      - 14 along the DAC strip (``spare_00`` to ``spare_13``), 3 in each lane channel (``spare_14`` to ``spare_22``), 9 in the band under the lanes (``spare_23`` to ``spare_31``)
-     - 509 of 544 cells, 20 groups whole; ``a1`` used both XORs of ``spare_00``, 02, 04, 06, 07, 09, 11 and 13, a buffer of ``spare_03`` and ``spare_10``, a NOR2 and the AO22 of ``spare_27`` and 12 cells of ``spare_28``; ``a3`` used a NAND2, the other NOR2 and an INV of ``spare_27``, which keeps 12 of its 17 cells
+     - 508 of 544 cells, 19 groups whole; ``a1`` used both XORs of ``spare_00``, 02, 04, 06, 07, 09, 11 and 13, a buffer of ``spare_03`` and ``spare_10``, a NOR2 and the AO22 of ``spare_27`` and 12 cells of ``spare_28``; ``a3`` used a NAND2, the other NOR2 and an INV of ``spare_27``, which keeps 12 of its 17 cells; ``a4`` used the AO22 of ``spare_26``
 
-runs/spare-groups.txt (made by ``make spare-record``) lists every group's point and every cell's master and place, the leaf of each spare flop with its clock arrival at SS and FF and its offset from the mean of the other registers on that leaf, and the spares that ``a1``, ``a2`` and ``a3`` used.
-The maps are doc/images/spares_lane.png, spares_framing.png and spares_modulator.png, and doc/images/spares_modulator_after_a3.png shows the top's cells free and used after ``a3``.
+runs/spare-groups.txt (made by ``make spare-record``) lists every group's point and every cell's master and place, the leaf of each spare flop with its clock arrival at SS and FF and its offset from the mean of the other registers on that leaf, and the spares that ``a1`` to ``a4`` used.
+The maps are doc/images/spares_lane.png, spares_framing.png and spares_modulator.png, and doc/images/spares_modulator_after_a4.png shows the top's cells free and used after ``a4``.

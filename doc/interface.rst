@@ -94,7 +94,7 @@ APB
 ~~~
 
 APB3 completer with wait states.
-``apb_pready`` and ``apb_pslverr`` are registered, and the top gates ``apb_pready`` with ``presetn``, so no access completes while the APB side is in reset.
+``apb_pready`` and ``apb_pslverr`` come from registers of the bridge and change only on rising edges of ``pclk``, apart from falling with ``presetn``, with which the top gates them, so no access completes while the APB side is in reset.
 An access to a core register crosses to ``clk`` through a four-phase handshake and completes with 4 or 5 wait states at the nominal clocks; an access to ``ID`` or ``BRIDGE`` completes with one wait state.
 A requester that keeps a transfer up across ``presetn`` has it carried out again after the reset.
 Only word accesses are defined: ``apb_paddr[1:0]`` is ignored, and there are no byte strobes.
@@ -290,7 +290,11 @@ Where requests meet
    * - APB access to a core register while ``rst_n`` is low, ``presetn`` high
      - waits with ``apb_pready`` low; carried out after the core reset ends, on reset values
    * - ``rst_n`` falls while a core access is in flight
-     - the access is carried out after the core reset ends; a write whose register was reset is written again, so the register holds the written value
+     - the bridge sees the fall at the next ``pclk`` edge; unless it registers the access's answer at that edge, the access waits with ``apb_pready`` low, is carried out after the core reset ends and is answered once; a write whose register was reset is written again, so the register holds the written value
+   * - ``rst_n`` falls in the ``pclk`` cycle before the edge that registers a core access's answer
+     - the answer stands, for an access that the core side carried out before the fall, and ``apb_pready`` is high in that one cycle of the core reset; the access is not carried out again, so a register that it wrote holds its reset value after the core reset and a refused write stays refused
+   * - ``rst_n`` falls in the ``pclk`` cycle that shows a core access's answer (``apb_pready`` high) or later
+     - the access completes with that answer and is not carried out again, so a register that it wrote, or that a refused write left unchanged, holds its reset value after the core reset; an access set up in the next cycle is carried out and answered for itself
    * - ``presetn`` falls while a core access is in flight
      - the APB side returns to idle without ``apb_pready``; a request already raised stays up until the core side acknowledges it, so the access takes effect exactly once; no new request is sent until that acknowledge has dropped
    * - APB access to ``ID`` or ``BRIDGE`` during a core reset

@@ -88,6 +88,7 @@ A reset of one domain alone:
 * ``rst_n`` alone returns the framing partition, the lanes, the alignment controller, the configuration and status registers and the DAC registers to their reset state.
   ``s0_axis_tready`` and ``s1_axis_tready`` go low in the cycle in which ``rst_n`` falls and stay low until the framing partition is out of reset.
   An APB access to a core register that is pending or arrives during the core reset waits with ``apb_pready`` low and is carried out after the reset ends, on the reset values.
+  The APB side sees the reset at the first ``pclk`` edge after ``rst_n`` falls, so an answer registered at that edge or before stands (Kirriemuir-MOD interface, Where requests meet).
   The APB-side registers (``ID`` and ``BRIDGE``) answer as usual.
 * ``presetn`` alone returns the APB side of the bridge to idle with ``apb_pready`` low.
   An access whose request had already reached the core side may still take effect there.
@@ -517,6 +518,23 @@ The condition comes from ``psel``, ``penable`` and the bridge's state, all synch
 ``presetn`` and the synchronizer's asynchronously asserted output reach the request path only through the retiming flop, so ``request`` and its held address and data can never resolve differently.
 Nothing else changes: the four-phase handshake, the wait states, ``apb_pready`` and ``apb_pslverr``, the core-reset behaviour, ``ID`` and ``BRIDGE``, and every access that no reset interrupts.
 The RTL, bench and model of ``a3``, and the framing partition's bench, are the released ones with the patches of eco/a1/, eco/a2/ and eco/a3/ applied to a copy.
+
+Core reset and the APB answer (a4)
+----------------------------------
+
+Revision ``a4`` is ``a3`` with one change of the top, made in metal alone on ``a3``'s top layout, with ``a0``'s lanes and ``a2``'s framing partition.
+It fixes two defects that every earlier revision carries, both where ``rst_n`` meets a core access.
+
+* The earlier bridges gate ``apb_pready`` and ``apb_pslverr`` with their view of the core reset, a ``pclk`` synchronizer that ``rst_n`` clears without a clock, so ``apb_pready`` falls between ``pclk`` edges when ``rst_n`` falls in the cycle that shows an answer.
+  A requester whose capture sees the answer completes the access, while the bridge decides from its own flop that the answer was withheld, goes back to ``REQUEST`` and answers the access again after the reset, an answer that the requester takes for its next access.
+* The earlier bridges keep the request up until the ``CONFIRM`` edge, two ``pclk`` cycles after the answer, and the core side takes a raised request after its reset, so a core reset in those cycles makes an answered access, a refused write included, take effect again.
+
+In ``a4`` the response ports take ``ready_q`` and ``error_q & ready_q`` alone, the request falls at the edge that registers a core answer, and ``CONFIRM`` always returns to ``IDLE``.
+The core side sees the request only while the bridge's view of the core reset is released, a ``pclk`` synchronizer that ``rst_n`` clears at once and that rises at the second ``pclk`` edge after ``rst_n`` rises.
+The bridge and the requester then agree on every answer, and an answered access is never taken again.
+The APB side sees ``rst_n`` only at the first ``pclk`` edge after the fall, so an answer registered at that edge still stands, for an access that the core side carried out before the fall; the gate keeps the core side, whose 8-cycle reset can end within that ``pclk`` cycle, from taking the still-raised request again (Kirriemuir-MOD interface, Where requests meet).
+Nothing else changes: the handshake, ``ID`` and ``BRIDGE``, the ``presetn`` rules of ``a3`` and every access that no reset meets, apart from the wait states of an access set up right after a core access, which fall because the request drops two cycles sooner.
+The RTL, bench and model of ``a4``, and the framing partition's bench, are the released ones with the patches of eco/a1/ to eco/a4/ applied to a copy.
 
 RTL freeze
 ----------

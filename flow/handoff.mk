@@ -15,6 +15,7 @@ SUPPLY_LAYER.framing := M5
 SUPPLY_LAYER.modulator := M9
 HANDOFF_CHECKS.a2 := handoff-a2-checks
 HANDOFF_CHECKS.a3 := handoff-a3-checks
+HANDOFF_CHECKS.a4 := handoff-a4-checks
 
 .PHONY: handoff handoff-revision handoff-views timing-groups timing-groups-case compare-top-view top-view-comparison
 
@@ -26,6 +27,7 @@ handoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory REVISION=a1 handoff-revision
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory REVISION=a2 handoff-revision
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory REVISION=a3 handoff-revision
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory REVISION=a4 handoff-revision
 
 handoff-views: $(HANDOFF_LOG_DIR)/modulator.views
 
@@ -84,7 +86,7 @@ plain_sdc = sed -e '/^\# \(generated-by\|libraries\):/d' -e 's/ -library [^ ]*//
 
 # The base revision hands over the partitions' views that the top was built on. An ECO revision's
 # views are made again from its ECO databases at its period, whether or not its round changed cells;
-# a1's partitions are a0's; a2's and a3's lanes are a0's and their framing partition a2's.
+# a1's partitions are a0's; the lanes of a2, a3 and a4 are a0's and their framing partition a2's.
 ifneq ($(REVISION),base)
 $(HANDOFF_LOG_DIR)/%.views: $(HANDOFF_LOG_DIR)/%.inputs
 	$(call handoff_views,$(HANDOFF_REVISION_DIR)/$*,$*,)
@@ -169,6 +171,25 @@ handoff-a3-checks: scripts/compare_cell.py
 	cp runs/spare-groups.txt $(HANDOFF_REVISION_DIR)/checks/spare-groups.txt
 	cp $(BUILD)/modulator/a3/spares_after.png $(HANDOFF_REVISION_DIR)/checks/spares_after_a3.png
 	cp $(BUILD)/modulator/a3/change_map.png $(HANDOFF_REVISION_DIR)/checks/change_map_a3.png
+
+# CHECKS OF a4
+# a4's top GDS must hold framing a2's layout and lane a0's, and the spare cells left after a1 to a4
+# go with the views, with the top's spare map after a4 and a4's change map.
+.PHONY: handoff-a4-checks
+handoff-a4-checks: scripts/compare_cell.py
+	$(call require_netlists,$(BUILD)/modulator/a4/final.gds $(BUILD)/framing/a2/final.gds $(BUILD)/framing/a0/final.gds \
+	    $(BUILD)/lane/a0/final.gds $(BUILD)/lane/final.gds $(BUILD)/modulator/a4/spares_after.png \
+	    $(BUILD)/modulator/a4/change_map.png)
+	mkdir -p $(HANDOFF_REVISION_DIR)/checks
+	$(PYTHON_EXE) scripts/compare_cell.py --top $(BUILD)/modulator/a4/final.gds --cell framing \
+	    --same $(BUILD)/framing/a2/final.gds --differs $(BUILD)/framing/a0/final.gds \
+	    > $(HANDOFF_REVISION_DIR)/checks/framing_cell.rpt
+	$(PYTHON_EXE) scripts/compare_cell.py --top $(BUILD)/modulator/a4/final.gds --cell lane \
+	    --same $(BUILD)/lane/a0/final.gds --differs $(BUILD)/lane/final.gds \
+	    > $(HANDOFF_REVISION_DIR)/checks/lane_cell.rpt
+	cp runs/spare-groups.txt $(HANDOFF_REVISION_DIR)/checks/spare-groups.txt
+	cp $(BUILD)/modulator/a4/spares_after.png $(HANDOFF_REVISION_DIR)/checks/spares_after_a4.png
+	cp $(BUILD)/modulator/a4/change_map.png $(HANDOFF_REVISION_DIR)/checks/change_map_a4.png
 
 # TIMING BY GROUP
 # The revision's routed levels under the top, one corner a session, with reports beside the views.

@@ -81,12 +81,15 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # The stream ports' tready and the APB port's pready and pslverr are gated by reset synchronizers
 # of their own domain, which the raw reset clears at once under the bound above. From those
-# synchronizers on, the gates are timed as outputs of their clock, to the port budgets.
+# synchronizers on, the gates are timed as outputs of their clock, to the port budgets. Revisions
+# before a4 also gate pready and pslverr with the bridge's view of the core reset, a pclk
+# synchronizer that rst_n clears, and no constraint bounds that path from rst_n to the ports.
 
 # APB BRIDGE CROSSINGS
 # Every path between the two clocks lies in the APB bridge. Request, acknowledge and the status
-# levels cross through two-flop synchronizers; address, write data and the response are held
-# stable for the whole four-phase handshake. Each path is bounded to one core period, well inside
+# levels cross through two-flop synchronizers; from a4 on, the request is gated by the bridge's
+# view of the core reset on its way. Address, write data and the response are held stable for the
+# whole four-phase handshake. Each path is bounded to one core period, well inside
 # the two synchronizer edges that follow it, and has no hold check.
 set_max_delay -ignore_clock_latency $::core_period -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
