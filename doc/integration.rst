@@ -390,7 +390,7 @@ The specification sets no order for the two releases.
 What the ports do during and after a reset is given in the Kirriemuir-MOD interface (Top ports, Frame inputs, APB):
 
 * ``s0_axis_tready`` and ``s1_axis_tready`` fall as ``rst_n`` falls and stay low until the framing partition is out of reset. After each core reset, each stream drops its input up to and including the first word with ``tlast``.
-* ``dac_data``, ``dac_valid`` and ``dac_frame`` are 0 during a core reset and until the first frame reaches the output.
+* ``dac_data``, ``dac_valid`` and ``dac_frame`` are 0 during a core reset and carry no signal until the first frame reaches the output.
 * ``apb_pready`` is low while ``presetn`` is low. During a core reset alone, ``ID`` and ``BRIDGE`` still answer, ``BRIDGE.CORE_RESET`` shows the reset, and a core access waits for its end unless the bridge registered its answer by the first ``pclk`` edge after ``rst_n`` fell (Kirriemuir-MOD interface, Where requests meet).
 
 Scan

@@ -79,7 +79,10 @@ Frame inputs
 
 AXI4-Stream without ``tkeep``, ``tstrb``, ``tid``, ``tdest`` or ``tuser``: every bit of every word is data, and ``tlast`` marks the last word of a packet.
 A word is transferred on a rising edge of ``clk`` where ``tvalid`` and ``tready`` are both high.
-``tready`` may be low for any number of cycles: when the ingress buffer is full, when it already holds the ends of 16 packets, while ``rst_n`` is low and until the framing partition is out of reset.
+``tready`` may be low for any number of cycles: when the ingress buffer or its table of packet ends is full, while ``rst_n`` is low and until the framing partition is out of reset.
+``tready`` is registered and falls once the buffer holds more than 252 words or the table more than 13 packet ends.
+A source that keeps sending fills them to 256 words and 16 ends with the words in flight, but a source that sends a 1-word packet every 20 cycles while the block is disabled gets only 14 packets in.
+``tready`` rises at the fourth ``clk`` edge after ``rst_n`` rises; a partition's ``in_ready`` rises at the second ``clk`` edge after its own ``rst_n`` rises.
 ``tready`` is low from the moment ``rst_n`` falls, because the top gates it with the asynchronous reset, so no word is taken while the logic behind the port is in reset.
 After each reset the words up to and including the first one with ``tlast`` are taken and dropped.
 
@@ -87,7 +90,8 @@ DAC samples
 ~~~~~~~~~~~
 
 ``dac_data``, ``dac_valid`` and ``dac_frame`` change only on rising edges of ``clk`` and come straight from registers.
-They are 0 while the core is in reset and until the first frame reaches the output.
+They are 0 while the core is in reset, where ``OFFSET`` is 0, and carry no signal until the first frame reaches the output.
+With ``OFFSET`` at 1 a sample that carries no signal reads 0x800.
 Bit layout of lane n's slice: I0 [11:0], Q0 [23:12], I1 [35:24], Q1 [47:36], sample 0 first in time.
 
 APB
@@ -95,7 +99,8 @@ APB
 
 APB3 completer with wait states.
 ``apb_pready`` and ``apb_pslverr`` come from registers of the bridge and change only on rising edges of ``pclk``, apart from falling with ``presetn``, with which the top gates them, so no access completes while the APB side is in reset.
-An access to a core register crosses to ``clk`` through a four-phase handshake and completes with 4 or 5 wait states at the nominal clocks; an access to ``ID`` or ``BRIDGE`` completes with one wait state.
+An access to a core register crosses to ``clk`` through a four-phase handshake and completes with 4 or 5 wait states at the nominal clocks, also when it is set up in the cycle after the previous core access's answer; an access to ``ID`` or ``BRIDGE`` completes with one wait state.
+Revisions before ``a4`` take up to 6 wait states for an access set up within two ``pclk`` cycles of the previous core access's answer.
 A requester that keeps a transfer up across ``presetn`` has it carried out again after the reset.
 Only word accesses are defined: ``apb_paddr[1:0]`` is ignored, and there are no byte strobes.
 
@@ -129,7 +134,7 @@ APB side
      - ``BRIDGE``
      - RO
      - 0x1
-     - bit 0 ``CORE_RESET``: 1 from the moment ``rst_n`` falls until the core side has been seen running again
+     - bit 0 ``CORE_RESET``: 1 from the moment ``rst_n`` falls until the core side has been seen running again; a read returns it as it stood at the ``pclk`` edge that starts its access phase, and reads 0 for an access phase that starts at the fourth ``pclk`` edge after ``rst_n`` rises or later (at the third where ``rst_n`` rises at least 4 ``clk`` cycles before the first)
 
 Core side, top
 ~~~~~~~~~~~~~~
@@ -146,7 +151,7 @@ Core side, top
      - ``CTRL``
      - RW
      - 0x0
-     - bit 0 ``ENABLE``, bit 1 ``SWAP`` (config), bit 2 ``OFFSET`` (config, revision ``a1`` only)
+     - bit 0 ``ENABLE``, bit 1 ``SWAP`` (config), bit 2 ``OFFSET`` (config, from revision ``a1`` on)
    * - 0x014
      - ``STATUS``
      - RO
@@ -155,13 +160,14 @@ Core side, top
 
 ``STATUS`` reads 0x7 after reset, since the reset geometries are legal.
 ``IDLE`` is 1 once both partitions have reported idle for 8 cycles in a row, which covers the last word on its way from the framing partition to a lane.
+``IDLE`` is 0 while ``CTRL.ENABLE`` is 1.
 ``GEOMETRY0_OK`` and ``GEOMETRY1_OK`` follow a geometry write within 12 cycles.
 
 A write to ``CTRL`` that changes ``SWAP`` while the block is not disabled and idle is refused whole.
 A write that sets ``ENABLE`` while a stream's geometry is not legal is refused whole.
 A write that clears ``ENABLE`` and leaves ``SWAP`` as it is is always taken.
 
-``OFFSET`` exists in revision ``a1``, the metal fix of the tape-out database; in the base, ECO, grade and ``a0`` revisions bit 2 reads 0 and a write to it is ignored.
+``OFFSET`` exists from revision ``a1`` on, the first metal fix of the tape-out database; in the base, ECO, grade and ``a0`` revisions bit 2 reads 0 and a write to it is ignored.
 With ``OFFSET`` at 0 the DAC samples are two's complement.
 With ``OFFSET`` at 1 every 12-bit sample on ``dac_data`` is offset binary, its bit 11 inverted (the value plus 2048), in all 16 samples of the four lanes.
 ``dac_valid``, ``dac_frame`` and the lanes' own outputs do not change.
@@ -272,7 +278,7 @@ Core side, lane n at 0x400 + 0x100 * n
      - ``UNDERRUNS``
      - counter
      - 0
-     - [15:0] symbol periods lost inside a frame, saturating; cycles without a word count only when the next word continues the frame
+     - [15:0] symbol periods lost inside a frame, saturating; cycles without a word count only when the next word continues the frame, and a clear inside a gap drops the cycles before it
    * - 0x94
      - ``LEVEL``
      - RO
@@ -357,13 +363,13 @@ Every partition port is registered inside the partition.
      - one-cycle pulse: start the held frame
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[6:0]``, ``cfg_wdata[31:0]``
      - in
-     - configuration access; ``cfg_addr`` is the word offset (byte offset / 4)
+     - configuration access; ``cfg_addr`` is the word offset (byte offset / 4); accesses come at least 3 cycles apart, and a read returns what every earlier write left
    * - ``cfg_rdata[31:0]``
      - out
      - read data, valid from the second cycle after ``cfg_valid`` and held until the next read
    * - ``status_idle``
      - out
-     - FIFO empty and ``out_valid`` low
+     - no word in the input register, the macros or the read registers, and ``out_valid`` low
    * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, in, in, out
      - scan

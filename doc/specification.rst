@@ -86,11 +86,12 @@ Minimum reset lengths:
 A reset of one domain alone:
 
 * ``rst_n`` alone returns the framing partition, the lanes, the alignment controller, the configuration and status registers and the DAC registers to their reset state.
-  ``s0_axis_tready`` and ``s1_axis_tready`` go low in the cycle in which ``rst_n`` falls and stay low until the framing partition is out of reset.
+  ``s0_axis_tready`` and ``s1_axis_tready`` go low in the cycle in which ``rst_n`` falls and stay low until the framing partition is out of reset (Kirriemuir-MOD interface, Frame inputs).
   An APB access to a core register that is pending or arrives during the core reset waits with ``apb_pready`` low and is carried out after the reset ends, on the reset values.
   The APB side sees the reset at the first ``pclk`` edge after ``rst_n`` falls, so an answer registered at that edge or before stands (Kirriemuir-MOD interface, Where requests meet).
   The APB-side registers (``ID`` and ``BRIDGE``) answer as usual.
 * ``presetn`` alone returns the APB side of the bridge to idle with ``apb_pready`` low.
+  The APB side takes its first access at the fourth ``pclk`` edge after ``presetn`` rises; an access that started earlier completes from there.
   An access whose request had already reached the core side may still take effect there.
   After the reset the bridge sends no new request until the core side has dropped its acknowledge of the old one, so no access is repeated or invented.
 
@@ -139,8 +140,10 @@ A stream starts to build a frame only when the packet's whole payload is in its 
 The builder then writes one lane word per cycle while the lane accepts it, so no source pause can open a gap inside a frame.
 The longest payload, 224 x 8 x 5 bits, is 140 words of the 256-word ingress buffer.
 A frame can start three cycles after the word that completes its payload is taken.
-Each stream keeps the positions of up to 16 packet ends beside its buffer, and ``tready`` also falls when that table is nearly full.
-A packet longer than its payload has its excess words skipped as they arrive, and the next frame waits for the packet's ``tlast``.
+Each stream keeps the positions of up to 16 packet ends beside its buffer, and ``tready`` also falls before that table is full (Kirriemuir-MOD interface, Frame inputs).
+A packet longer than its payload has its excess words skipped as they arrive once its frame has started; until then, and while ``ENABLE`` is 0, the whole packet is kept in the ingress buffer.
+The next frame waits for the packet's ``tlast``.
+A frame takes its stream's geometry when it starts, so packets buffered while disabled are built, padded and truncated with the geometry set before the next enable.
 
 Carriers, X and Y
 -----------------
@@ -161,6 +164,7 @@ Enable and configuration
 ``CTRL.ENABLE`` starts and stops frame building.
 While it is low the streams still accept words into their ingress buffers, and no frame is started.
 When it falls each stream stops at its next pair boundary: it finishes the frame it is building, and if that was an X frame it sends the Y frame, from the next packet if its payload is already buffered, or else as a fill frame at once.
+Setting ``ENABLE`` again before a stream has stopped cancels its stop, and a Y frame still owed waits for a packet or ``FILL_TIMEOUT`` as usual.
 ``STATUS.IDLE`` is 1 when both streams are stopped at a pair boundary, every lane FIFO is empty and every lane's output has gone quiet (``dac_valid`` low).
 
 Geometry, symbol width, header pattern, fill timeout, ``CTRL.SWAP``, the constellation tables and the pre-emphasis taps can be written only while ``CTRL.ENABLE`` is 0 and ``STATUS.IDLE`` is 1.
