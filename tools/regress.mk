@@ -21,12 +21,15 @@ regress_folder = $(word $(2),$(REGRESS_FOLDERS.$(1)))
 regress_rebase = $(patsubst rtl/%,$(call regress_folder,$(1),1)/%,$(patsubst tb/%,$(call regress_folder,$(1),2)/%,$(patsubst \
 	model/%,$(call regress_folder,$(1),3)/%,$(patsubst tests/framing/%,$(call regress_folder,$(1),4)/%,$(2)))))
 
-# The design lists of a1 already name its copy; a2 to a4 take the released names in their own copies.
+# The design lists of a1 and a4 already name their copies; a2 and a3 take the released names in
+# their own copies. a4's bench list has its own row for the core reset around an answer.
 REGRESS_DESIGN.released = modulator
 REGRESS_DESIGN.a1 = modulator-a1
 REGRESS_DESIGN.a2 = modulator
 REGRESS_DESIGN.a3 = modulator
-REGRESS_DESIGN.a4 = modulator
+REGRESS_DESIGN.a4 = modulator-a4
+REGRESS_RUNS = designs/modulator.json
+REGRESS_RUNS.a4 = designs/modulator-a4.json
 design_bench_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['bench']['files']))")
 extra_bench_files = $(shell python3 -c "import tomllib; c = tomllib.load(open('$(1)', 'rb')); \
 	print(' '.join(next(b['files'] for b in c['extra_bench'] if b['top'] == '$(2)')))")
@@ -125,8 +128,10 @@ REGRESS_CHECKS.a2 = --against $(REGRESS_DIR)/released/results.json \
 # The a3 set may show no failure class that a2's lacks, and no apb_reset failure at any seed.
 REGRESS_CHECKS.a3 = --against $(REGRESS_DIR)/a2/results.json --forbid-test apb_reset
 
-# The a4 set may show no failure class that a3's lacks, and no apb_reset or core_reset failure.
-REGRESS_CHECKS.a4 = --against $(REGRESS_DIR)/a3/results.json --forbid-test apb_reset --forbid-test core_reset
+# The a4 set may show no failure class that a3's lacks, and no apb_reset, core_reset or
+# core_reset_answer failure.
+REGRESS_CHECKS.a4 = --against $(REGRESS_DIR)/a3/results.json --forbid-test apb_reset --forbid-test core_reset \
+	--forbid-test core_reset_answer
 
 .PHONY: regress $(addprefix regress-,$(REGRESS_SETS))
 regress-a1: a1-source
@@ -138,7 +143,8 @@ $(addprefix regress-,$(REGRESS_SETS)): regress-%:
 	@mkdir -p $(REGRESS_DIR)/$*
 	@rm -f $(REGRESS_DIR)/$*/table.txt $(REGRESS_DIR)/$*/results.json
 	@date +%s > $(REGRESS_DIR)/$*/start
-	$(call regress_bench,$*,modulator_tb,$(call regress_top_files,$*),designs/modulator.json --design designs/modulator.json)
+	$(call regress_bench,$*,modulator_tb,$(call regress_top_files,$*),$(or $(REGRESS_RUNS.$*),$(REGRESS_RUNS)) \
+	    --design designs/modulator.json)
 	$(call regress_bench,$*,framing_tb,$(call regress_framing_files,$*),signoff/framing-a0.toml --design designs/framing.json)
 	@$(REGRESS_TABLE) table $(REGRESS_DIR)/$* --set $* --sources "$(REGRESS_FOLDERS.$*)" --seeds "$(REGRESS_SEEDS)" \
 	    --wall $$(($$(date +%s) - $$(cat $(REGRESS_DIR)/$*/start))) --bench modulator_tb --bench framing_tb \
