@@ -1241,6 +1241,30 @@ a3-cases: $(A3_SOURCE)/applied
 	$(MAKE) --no-print-directory REVISION=a3 offset-chain-case four-state-case flat-timing-case boundary-case \
 	    vt-share-case a3-bench-cases
 
+# BENCH CASES OF a4
+# a4's bench must fail its core reset answer cases on a3's RTL and on copies of a4's bridge without
+# the core request's gate or with apb_pready gated again. Every run is in the simulator at the
+# grade's period, where the core side's reset is shortest.
+A4_BENCH_CASES := $(BUILD)/tests-a4/bench
+A4_ANSWER_MESSAGE := core reset answer cases failed
+A4_ANSWER_FAULTS := no_gate ready_gate
+
+.PHONY: a4-bench-cases
+a4-bench-cases: $(A3_SOURCE)/applied $(A4_SOURCE)/applied tests/cases/a4_bridge_fault.tcl
+	rm -rf $(A4_BENCH_CASES)
+	mkdir -p $(A4_BENCH_CASES)
+	$(call expect_failure,$(call top_bench_case,$(A3_SOURCE)/rtl,$(A4_SOURCE),core_reset_answer +period_ns=0.8333,7),\
+	    $(A4_BENCH_CASES)/a3_rtl_core_reset_answer_7.log,a4's bench passed a3's RTL,A4_ANSWER_MESSAGE)
+	for fault in $(A4_ANSWER_FAULTS); do \
+	    mkdir -p $(A4_BENCH_CASES)/$$fault/rtl && cp $(A4_SOURCE)/rtl/*.sv $(A4_BENCH_CASES)/$$fault/rtl/ && \
+	    tclsh tests/cases/a4_bridge_fault.tcl $$fault $(A4_SOURCE)/rtl/apb_bridge.sv \
+	        $(A4_BENCH_CASES)/$$fault/rtl/apb_bridge.sv || exit 1; \
+	done
+	$(call expect_failure,$(call top_bench_case,$(A4_BENCH_CASES)/no_gate/rtl,$(A4_SOURCE),core_reset_answer +period_ns=0.8333,7),\
+	    $(A4_BENCH_CASES)/no_gate_core_reset_answer_7.log,a4's bench passed the bridge with no_gate,A4_ANSWER_MESSAGE)
+	$(call expect_failure,$(call top_bench_case,$(A4_BENCH_CASES)/ready_gate/rtl,$(A4_SOURCE),core_reset_answer +period_ns=0.8333,7),\
+	    $(A4_BENCH_CASES)/ready_gate_core_reset_answer_7.log,a4's bench passed the bridge with ready_gate,A4_ANSWER_MESSAGE)
+
 # a4 takes a0's lanes, a2's framing partition and a4's top, with a4's patched RTL.
 .PHONY: a4-scan-shift a4-four-state a4-hierarchy-checks a4-floorplan-checks a4-cases
 a4-scan-shift a4-four-state a4-hierarchy-checks a4-floorplan-checks: a4-%: $(A4_SOURCE)/applied

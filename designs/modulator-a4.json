@@ -78,7 +78,7 @@
       "+test=alignment +seed=4",
       "+test=pause +seed=5",
       "+test=core_reset +seed=6",
-      "+test=core_reset +seed=7",
+      "+test=core_reset_answer +seed=7 +period_ns=0.8333",
       "+test=apb_reset +seed=8",
       "+test=reset_length +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=config +seed=10",
