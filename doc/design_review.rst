@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan.
 They worked concrete cases through it and reported faults that they could show.
 A second reading of the plan added cases 14 to 18, our own reading while writing the specification added 19 to 21, and a review of what landed at the base revision's first full sign-off added 23 to 28.
-Reviews of the plan's later sections added 29 to 34 (speed grade), 35 to 40 (spare cells and the metal fix), 41 to 46 (the functional fix in the framing partition) and 50 to 55 (the APB reset fix, ``a3``); 47 to 49 came from our own work on the framing fix, and 56 from the review of release 1.3.
+Reviews of the plan's later sections added 29 to 34 (speed grade), 35 to 40 (spare cells and the metal fix), 41 to 46 (the functional fix in the framing partition) and 50 to 55 (the APB reset fix, ``a3``); 47 to 49 came from our own work on the framing fix, 56 from the review of release 1.3, and 57 to 61 from our own work on the APB answer fix (``a4``).
 Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg.
 
@@ -297,3 +297,28 @@ Bench runs are named by their ``+test`` plusarg.
      - minor
      - The framing bench's gap check is made exact: once a frame's first word is out, a lane may miss a cycle only where its ready was low two cycles before. The second fault starts every packet frame a cycle early and was already caught. The other two are proved to behave as ``a2`` from reset: the reader queues a frame's second word the cycle after its first, so the window never holds one word in ``PRIME`` with nothing available, nor one word with a queue word at hand in a packet frame's payload.
      - ``a2-bench-cases`` (the early start and a crossbar that registers ready twice are refused), ``a2-term-proof`` and ``a2-term-proof-case`` (runs/apb-reset-fix-a3.rst)
+   * - 57
+     - The bridge decides an answer at an edge from ``core_alive_q``, sampled one edge before, so a fall of ``rst_n`` in the ``pclk`` cycle before the answer edge leaves the answer standing. With registered ports it can no longer be withdrawn, and the core side's 8-cycle reset can end inside that cycle: without more, the core side took the still-raised request again, and a write answered with ``PSLVERR`` landed after the reset (4 to 6 of 500 offsets a kind at 833.3 ps).
+     - serious
+     - The core side sees the request only while the bridge's view of the core reset is released, which rises two ``pclk`` edges after ``rst_n`` does; the interface states that an answer registered at the first edge after the fall stands and the access is not carried out again.
+     - ``core_reset_answer``'s cases before the answer edge; ``a4-bench-cases`` (a copy without the gate fails 34 of 6,420 cases)
+   * - 58
+     - The released bench's requester treats an answer withdrawn before the edge as not given and its model carries such an access out after the reset, which is ``a3``'s behaviour; on ``a4``'s RTL ``core_reset`` at seeds 6 and 7 failed on accesses answered in the cycle before the fall could be seen.
+     - minor
+     - ``a4``'s bench patch takes an access whose answer stood before the bridge could see the fall as done before the reset, the rule that the interface now states.
+     - ``core_reset`` at seed 6 in ``a4``'s bench list (runs/apb-answer-fix-a4.rst)
+   * - 59
+     - With the request dropped at the answer edge, the handshake is idle before an access that follows can be seen, and a request that ``presetn`` leaves draining is acknowledged before the bridge leaves its reset, so no bus that follows APB reaches ``WAIT``; ``a3``'s fixed reset points in ``WAIT`` put the bridge in ``REQUEST`` instead, and five of them (cases 4, 9, 14, 17 and 19) failed there on ``a4``.
+     - minor
+     - ``a4``'s bench keeps those points right after the leading access's answer, in the states that such an access passes through; the access-phase term in the ``WAIT`` launch stays in the RTL and no stimulus reaches it.
+     - ``apb_reset``'s fixed phase in ``a4``'s bench (runs/apb-answer-fix-a4.rst)
+   * - 60
+     - The issue's sweep (20 ps steps over two ``pclk`` cycles, three kinds of access, two kinds of next access) has 6,000 cases, and the bench may have twelve runs of 40 s at most in all.
+     - minor
+     - A run of its own, ``core_reset_answer`` at 833.3 ps, takes the place of ``core_reset``'s second seed.
+     - sign-off ``bench`` on modulator-a4
+   * - 61
+     - Dropping the request one edge later than the answer passes every case once the core side's view is gated, since the core side then never sees the late request after a reset.
+     - minor
+     - The early drop stays for the wait states (4 in place of 6 for an access set up right after a core answer); the record lists the fault as not caught.
+     - runs/apb-answer-fix-a4.rst

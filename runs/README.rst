@@ -298,3 +298,13 @@ A short record of each decision is in the file named in the last column.
      - 0
      - as recorded
      - release-1.4.rst
+   * - APB answer fix a4 (answer at a core reset)
+     - modulator
+     - 5 pins moved and the AO22 of group 26 rewired in metal on M2 to M5, sign-off PASS with --record
+     - 833.3: top +70.4
+     - 0
+     - top +6.7
+     - 0
+     - 0
+     - unchanged from a3
+     - apb-answer-fix-a4.rst

@@ -251,6 +251,24 @@ modulator-a3,setup_slack_ns,0.070388
 modulator-a3,synth_cells,1343
 modulator-a3,timed_endpoints,3634
 modulator-a3,wire_length_um,72641.6
+modulator-a4,bench_cycles,21476
+modulator-a4,bench_symbols_per_cycle,1
+modulator-a4,bench_workload_end_ns,15919.8
+modulator-a4,bench_workload_start_ns,8445.6
+modulator-a4,cell_area_um2,546.648
+modulator-a4,core_area_um2,48191.9
+modulator-a4,die_area_um2,48191.9
+modulator-a4,excepted_endpoints,344
+modulator-a4,exceptions,16
+modulator-a4,hold_slack_ns,0.006691
+modulator-a4,lane_rate_gbaud,1.20005
+modulator-a4,max_delays_ns,10.8333
+modulator-a4,period_ns,0.8333
+modulator-a4,power_mw,163.249
+modulator-a4,setup_slack_ns,0.07039
+modulator-a4,synth_cells,1340
+modulator-a4,timed_endpoints,3634
+modulator-a4,wire_length_um,72737.1
 modulator-eco,bench_cycles,22890
 modulator-eco,bench_symbols_per_cycle,1
 modulator-eco,bench_workload_end_ns,17080.1
