@@ -169,3 +169,18 @@ Each failing case failed as it must on ``a4``'s layouts, the clock spread, clock
 
 Every DEF of the earlier levels and revisions built on this machine is equal to the one built before the flow changes of this work (the final stage's stop on wiring faults, the constraints' comments), and ``a4``'s top is equal to the one that was signed off.
 No clean ``make signoff`` and no ``make release`` of this commit has run.
+
+Seed regression
+---------------
+
+``make regress-released regress-a1 regress-a2 regress-a3`` (742 s) and then ``make regress-a4`` (326 s), at ``REGRESS_JOBS=8`` on the working build, with the table of all five sets combined from their results::
+
+    set       runs  failed  classes (seeds: simulator; Verilator build)
+    released   494       9  idle cycles between frames (widths: 4, 27, 28; 4, 8, 19), apb_reset (15; 4, 20)
+    a1         494       9  the same
+    a2         494       3  apb_reset only (15; 4, 20)
+    a3         494       0  none
+    a4         530       0  none; core_reset_answer at its seed and 18 more in both simulators
+
+The four earlier sets give release 1.4's table again; the a4 set's checks (no class that a3's lacks, no ``apb_reset``, ``core_reset`` or ``core_reset_answer`` failure) passed.
+The released bench does not see either defect at its own seeds: its ``core_reset`` runs at 925.9 ps, where the core side cannot take the request again, and its requester samples ``apb_pready`` late in the cycle.
