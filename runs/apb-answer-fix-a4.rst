@@ -184,3 +184,9 @@ Seed regression
 
 The four earlier sets give release 1.4's table again; the a4 set's checks (no class that a3's lacks, no ``apb_reset``, ``core_reset`` or ``core_reset_answer`` failure) passed.
 The released bench does not see either defect at its own seeds: its ``core_reset`` runs at 925.9 ps, where the core side cannot take the request again, and its requester samples ``apb_pready`` late in the cycle.
+
+CI
+--
+
+``bash .ci/run`` with an empty HOME on a fresh clone of commit e96284c, with build/ a link to an empty folder, passed all 14 steps in 656 s; the two new steps, lock, design and bench of modulator-a4 and of framing-a2, took 86 and 54 s.
+Commits after it change records only.
