@@ -106,6 +106,15 @@ $(addsuffix -views,$(PARTITIONS)): %-views: $(BUILD)/%/abstract/views.done
 $(BUILD)/modulator/synth.v: SYNTH_BLACKBOXES = $(PARTITIONS)
 $(BUILD)/modulator/floorplan.hash: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/views.done)
 $(BUILD)/modulator/clock.hash: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/views.done)
+$(BUILD)/modulator/route.hash: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/edge_shapes.rpt) \
+	flow/steps/partition_edges.tcl
+
+# The shapes that a partition draws outside its outline, which its abstract leaves out; the top's
+# route stage makes them obstructions.
+$(BUILD)/%/edge_shapes.rpt: $(BUILD)/%/final.gds $(BUILD)/%/final.def flow/steps/edge_shapes.py
+	$(PYTHON_EXE) flow/steps/edge_shapes.py --gds $< --cell $* --def $(BUILD)/$*/final.def \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --out $@.next
+	mv $@.next $@
 
 # PARTITION VIEWS
 # LEF, Liberty, parasitics for each corner, netlist and constraints of the routed partition.

@@ -4,7 +4,9 @@ set_thread_count $::env(PNR_THREADS)
 
 # The obstructions take the bounding box of all shapes, which the supply rails and straps
 # overhang by some 0.02 um. Left so, they cover the approach to every edge pin, and the top's
-# router stacked vias over the pins and left 4,246 violations. They are clipped to the die.
+# router stacked vias over the pins and left 4,246 violations. They are clipped to the die; the
+# shapes drawn outside it are listed by flow/steps/edge_shapes.py, and the top's route stage makes
+# them obstructions of its own (flow/steps/partition_edges.tcl).
 proc clip_obstructions {file} {
     set block [ord::get_db_block]
     set unit [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -27,4 +27,13 @@ if {$violations || $antenna_violations} {
     save_stage route_unclean
     error "the route is not clean; see $violation_report and route_unclean.def"
 }
+
+# The partitions' shapes outside their outlines, and the nets routed again away from them
+if {[llength $::hardened_blocks]} {
+    source flow/steps/partition_edges.tcl
+    if {$violations || $antenna_violations} {
+        save_stage route_unclean
+        error "the route is not clean at the partition edges; see $violation_report and route_unclean.def"
+    }
+}
 save_stage route
