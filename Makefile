@@ -1096,6 +1096,45 @@ channel-case: scripts/check_floorplan.tcl tests/cases/modulator_lane_moved_east.
 	    $(CASE_DIR)/modulator_lane_moved_east/check.log,the floorplan check passed a channel of 12.9 um,\
 	    CHANNEL_CASE_MESSAGE)
 
+# METAL SPACING
+# The project's own check of every gap between metal edges over the whole of each GDS
+# (scripts/metal_spacing.py), at each layer's minimum spacing from the kit's deck: sign-off's DRC
+# reads some windows of a large die, and its deck leaves out gaps at short edges. Every level and
+# revision; a report is written whether its layout passes or fails, and metal-spacing fails on any
+# report that does not end in PASS. The failing case ends a wire 14 nm below a partition's pad,
+# as the top's router did before the partition edges were obstructions, and its twin 18 nm.
+SPACING_LAYOUTS := lane lane/eco lane/1200 lane/a0 framing framing/eco framing/1200 framing/a0 framing/a2 \
+	modulator modulator/eco modulator/1200 modulator/a0 modulator/a1 modulator/a2 modulator/a3 modulator/a4
+SPACING_THREADS ?= $(PNR_THREADS)
+SPACING_DECK = $(PLATFORM_DIR)/drc/asap7.lydrc
+SPACING_CASE := $(BUILD)/tests/metal_spacing_line_end
+SPACING_CASE_MESSAGE := FAIL  M3  1 gap under 18 nm, the least 14.0 nm
+
+$(BUILD)/%/metal_spacing.rpt: $(BUILD)/%/final.gds scripts/metal_spacing.py
+	$(PYTHON_EXE) scripts/metal_spacing.py --gds $< --top $(firstword $(subst /, ,$*)) --deck $(SPACING_DECK) \
+	    --threads $(SPACING_THREADS) --report $@.next > $(@D)/metal_spacing.log 2>&1; \
+	status=$$?; if [ $$status -gt 1 ]; then cat $(@D)/metal_spacing.log; exit 1; fi
+	mv $@.next $@
+
+.PHONY: metal-spacing metal-spacing-case
+metal-spacing: $(foreach layout,$(SPACING_LAYOUTS),$(BUILD)/$(layout)/metal_spacing.rpt)
+	@status=0; for report in $^; do \
+	  verdict=$$(tail -n1 $$report); echo "$$report: $$verdict"; \
+	  case "$$verdict" in "PASS  metal spacing: "*) ;; *) grep "^FAIL\|^      " $$report; status=1;; esac; \
+	done; exit $$status
+
+metal-spacing-case: scripts/metal_spacing.py tests/cases/metal_spacing_line_end.py
+	mkdir -p $(SPACING_CASE)
+	$(PYTHON_EXE) tests/cases/metal_spacing_line_end.py --gap 14 --out $(SPACING_CASE)/case.gds
+	$(PYTHON_EXE) tests/cases/metal_spacing_line_end.py --gap 18 --out $(SPACING_CASE)/twin.gds
+	$(call expect_failure,$(PYTHON_EXE) scripts/metal_spacing.py --gds $(SPACING_CASE)/case.gds --top modulator \
+	    --deck $(SPACING_DECK) --report $(SPACING_CASE)/case.rpt,$(SPACING_CASE)/case.log,\
+	    the spacing check passed a wire end 14 nm from a pad,SPACING_CASE_MESSAGE)
+	test "$$(grep -c '^FAIL  M[1-9]' $(SPACING_CASE)/case.rpt)" = 1
+	$(PYTHON_EXE) scripts/metal_spacing.py --gds $(SPACING_CASE)/twin.gds --top modulator --deck $(SPACING_DECK) \
+	    --report $(SPACING_CASE)/twin.rpt > $(SPACING_CASE)/twin.log 2>&1 || { cat $(SPACING_CASE)/twin.log; exit 1; }
+	tail -n1 $(SPACING_CASE)/twin.rpt
+
 # SIGN-OFF
 # Every level and both revisions from their sources to GDS, then one whole sign-off run at a time,
 # partitions first, since the top's run needs each partition's passing run on the same GDS. The
@@ -1117,7 +1156,8 @@ SIGNOFF_STEPS := $(LEVELS) final-wiring-case $(addsuffix -eco,$(LEVELS)) $(addsu
 	framing-a2 modulator-a2 signoff-framing-a2 signoff-modulator-a2 \
 	a2-scan-shift a2-four-state a2-hierarchy-checks a2-floorplan-checks a2-cases \
 	modulator-a3 signoff-modulator-a3 a3-scan-shift a3-four-state a3-hierarchy-checks a3-floorplan-checks a3-cases \
-	modulator-a4 signoff-modulator-a4 a4-scan-shift a4-four-state a4-hierarchy-checks a4-floorplan-checks a4-cases
+	modulator-a4 signoff-modulator-a4 a4-scan-shift a4-four-state a4-hierarchy-checks a4-floorplan-checks a4-cases \
+	metal-spacing metal-spacing-case
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 signoff:
@@ -1345,7 +1385,8 @@ SIGNOFF_CORES ?= 8
 # top and the framing partition that it takes.
 TAPE_OUT_CONFIGS := modulator-a4 framing-a2
 CI_STEPS := signoff-lock $(addprefix function-,$(LEVELS)) $(addprefix function-,$(TAPE_OUT_CONFIGS)) \
-	lane-place lane-checks lane-equivalence $(addprefix early-,$(LEVELS)) lane-floorplan-check floorplan-check-case
+	lane-place lane-checks lane-equivalence $(addprefix early-,$(LEVELS)) lane-floorplan-check floorplan-check-case \
+	metal-spacing-case
 
 .PHONY: ci signoff-lock $(addprefix function-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 
