@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan.
 They worked concrete cases through it and reported faults that they could show.
 A second reading of the plan added cases 14 to 18, our own reading while writing the specification added 19 to 21, and a review of what landed at the base revision's first full sign-off added 23 to 28.
-Reviews of the plan's later sections added 29 to 34 (speed grade), 35 to 40 (spare cells and the metal fix), 41 to 46 (the functional fix in the framing partition) and 50 to 55 (the APB reset fix, ``a3``); 47 to 49 came from our own work on the framing fix, 56 from the review of release 1.3, and 57 to 61 from our own work on the APB answer fix (``a4``).
+Reviews of the plan's later sections added 29 to 34 (speed grade), 35 to 40 (spare cells and the metal fix), 41 to 46 (the functional fix in the framing partition) and 50 to 55 (the APB reset fix, ``a3``); 47 to 49 came from our own work on the framing fix, 56 from the review of release 1.3, 57 to 61 from our own work on the APB answer fix (``a4``), and 62 to 64 from a spacing fault found in the top's GDS after ``a4``.
 Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg.
 
@@ -322,3 +322,18 @@ Bench runs are named by their ``+test`` plusarg.
      - minor
      - The early drop stays for the wait states (4 in place of 6 for an access set up right after a core answer); the record lists the fault as not caught.
      - runs/apb-answer-fix-a4.rst
+   * - 62
+     - A partition's abstract stops its obstructions at the outline, while the lane and framing layouts draw their rail via stacks up to 23 nm past it, so the top's router ended ``net874`` on M3 14 nm from a via-stack pad of lane 3 (the kit's spacing is 18 nm), in every revision of the top.
+     - serious
+     - The top's route stage makes each partition's shapes past its outline obstructions of the top, once the router's check has passed, and routes again the nets that the check then names against them (``net874`` alone); the obstructions stay for every later route.
+     - ``make metal-spacing`` on all 17 layouts and ``metal-spacing-case``; the router's check in the route stage (runs/partition-edges.rst)
+   * - 63
+     - Sign-off's DRC runs the kit's deck on some windows of a large die (101 of the top's 504), and the deck's minimum spacing rule on M1 to M3 drops every marker that touches an edge of 36 nm or less, so the gap of row 62 passed sign-off.
+     - serious
+     - The project's own check measures each metal layer's minimum spacing between every two edges over the whole die; the short-edge spacings Mn.S.2 to Mn.S.5 and the deck's other rules stay judged in sign-off's windows only.
+     - ``make metal-spacing`` and ``metal-spacing-case``, in ``make signoff``; the case in CI
+   * - 64
+     - The top's own hand-off LEF also stops its obstructions at the outline, while the top's GDS draws shapes up to 23 nm past its south and north edges.
+     - minor
+     - None in the views; the integration notes (Outline and pins) give the shapes and how to keep the chip's wires from them.
+     - not covered by a test

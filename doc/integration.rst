@@ -17,6 +17,10 @@ The block was built in R0, with the lanes and the DAC pins along the north edge,
 The outline is a whole multiple of 8 sites (0.432 um) by 8 rows (2.16 um), so that at an origin on that step its M4 and M5 pins fall on the kit's routing tracks, as the partitions' pins do in the top.
 M1 to M7 carry the block's signals and M8 and M9 its grid, so we have made no provision for chip signal wiring over the block.
 
+The GDS draws shapes past the outline on the south and north edges, where the supply rails of the first and last rows and the via stacks on them are centred on the edge: the M1 and M2 rails and their V1 and V2 cuts by 9 nm, the via stacks' pads by 17 nm on M3, 12 nm on M4 and V3 to V4 and 23 nm on M5, and the ends of the M9 straps by 9 nm (``flow/steps/edge_shapes.py`` lists a layout's shapes past its outline).
+The LEF's obstructions stop at the outline, so the chip's router does not see these shapes: keep the chip's wires on those layers at the kit's spacing from them by making the shapes themselves obstructions of the chip, as the top does for its partitions (runs/partition-edges.rst); an obstruction along the whole edge would close the way to the M5 pins on both edges.
+The west and east edges draw nothing past the outline.
+
 .. list-table::
    :header-rows: 1
 

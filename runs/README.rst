@@ -308,3 +308,13 @@ A short record of each decision is in the file named in the last column.
      - 0
      - unchanged from a3
      - apb-answer-fix-a4.rst
+   * - partition edges (all revisions of the top)
+     - modulator
+     - the partitions' shapes past their outlines made obstructions of the top after routing; net874 routed again on M3; make metal-spacing passes on 17 layouts
+     - as recorded for each revision (stage slack reports equal)
+     - 0
+     - as recorded
+     - 0
+     - 0
+     - unchanged
+     - partition-edges.rst
